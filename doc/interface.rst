@@ -60,18 +60,23 @@ Core reset (``rst_n``)
 * The AHB-Lite slave keeps running. An access that reaches the core while it is in
   reset ends with an ERROR response. An access that the core had already completed
   before the reset ends with OKAY and the data read before the reset.
+* The end of the core reset takes three or four ``hclk`` cycles to reach the slave,
+  so an access that starts in that time can still end with ERROR.
 
 Fabric reset (``hresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The AHB-Lite slave returns to idle, with ``hreadyout`` high and ``hresp`` OKAY.
+* The AHB-Lite slave returns to idle. ``hreadyout`` is high and ``hresp`` OKAY from
+  the moment ``hresetn`` falls, because both are gated by the pin itself rather than
+  by the synchronized reset.
 * An access whose address phase falls after ``hresetn`` has risen, but before the
   slave's synchronized reset has ended, is held with wait states until that reset
   ends, and then ends with ERROR. It changes nothing.
 * An access abandoned by the reset is also abandoned on the core side, without any
   register change if it had not yet been performed. A debug read that was waiting is
   dropped, so the next read returns its own data.
-* ``irq`` is low while the fabric is in reset.
+* ``irq`` is low while ``hresetn`` is low and until the synchronized fabric reset
+  ends.
 * The engine, its registers and its reports are not affected.
 
 Channel estimates (west edge)
@@ -217,11 +222,20 @@ AHB-Lite slave (south edge)
      - out
      - Interrupt, level, high while ``IRQ.DONE`` and ``CTRL.IRQ_EN`` are both set.
 
-Every access crosses to the core clock, so each one takes wait states, typically
-three to five ``hclk`` cycles. An access ends with ERROR, and changes nothing, when
-it is a write with ``hsize`` other than 2, when the address is not in the table
-below, when the core is in reset, or in the cases given under the registers.
-Reads of any size return the whole word.
+Every access crosses to the core clock, so each one takes wait states. A single
+register access takes four or five ``hclk`` cycles of wait states. An access that
+follows another directly takes about one more, while the previous handshake
+completes, and a ``DBG_DATA`` read also waits for the memory. An access ends with
+ERROR, and changes nothing, when it is a write with ``hsize`` other than 2, when the
+address is not in the table below, when the core is in reset, or in the cases given
+under the registers. A write with a wrong ``hsize`` ends with ERROR without crossing
+to the core. Reads of any size return the whole word. Writes to the read-only
+registers (``ID``, ``CAP``, ``STATUS`` and ``DBG_DATA``) are ignored and end with
+OKAY.
+
+``irq`` is ``IRQ.DONE`` and ``CTRL.IRQ_EN`` registered in the core and synchronized
+to ``hclk``, so it follows a change of either bit after one ``clk`` cycle and two or
+three ``hclk`` cycles.
 
 Registers
 ---------
@@ -311,6 +325,8 @@ scratch store, 4 and 5 the low and high halves of the coefficient cube. The part
 field selects bits 32p+31:32p of the 128-bit word. Memory 6 or 7 ends with ERROR.
 
 A read of ``DBG_DATA`` while ``STATUS.BUSY`` is set, or that is still waiting when a
-``last`` word is accepted, ends with ERROR. A debug read of the weight store waits
-for any weight word being written in the same cycle, so it may take more wait
-states during weight ingest. The value returned is that after the write.
+``last`` word is accepted, ends with ERROR. If the memory answers in the same cycle
+as the ``last`` word is accepted, the read ends with OKAY and the data. A debug read
+of the weight store waits for any weight word being written in the same cycle, so it
+may take more wait states during weight ingest. The value returned is that after the
+write.
