@@ -25,24 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shimmy_csi_tb",
-    "files": ["tb/shimmy_csi_tb.sv"],
+    "files": [
+      "tb/shimmy_csi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=extremes +part=1",
+      "+test=extremes +part=2",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_sweep +seed=1",
+      "+test=overlap"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/csi_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc", "flow/constraints/shift.sdc"]},
-  "goal": {"figure": "report_cycles_per_instance_4_lanes", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["R. Marimuthu et al., Design and Analysis of Multiplier Using Approximate 15-4 Compressor, IEEE Access, 2017, Sections III and IV"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc",
+      "flow/constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "report_cycles_per_instance_4_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "R. Marimuthu et al., Design and Analysis of Multiplier Using Approximate 15-4 Compressor, IEEE Access, 2017, Sections III and IV"
+    ]
+  }
 }
