@@ -73,6 +73,12 @@ synthesis to bring the cell count nearest 50,000, and the capability register
 reports it. The report time scales with it because the energy phase, which is most
 of the work, takes ceil(256 / LANES) passes over the snapshots.
 
+The first syntheses counted far more cells than planned, because each lane forms 32
+exact 16 x 10 products a cycle in two compressor trees and a square tree. At three
+lanes the design has 119,930 cells (runs/runs.rst, synth-3), so LANES is 3 and the
+planned size is corrected to about 120,000 cells. No logic was added or removed to
+reach a size.
+
 Clocks and resets
 -----------------
 

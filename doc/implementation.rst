@@ -1,0 +1,308 @@
+Shimmy-CSI implementation
+=========================
+
+Shimmy-CSI is implemented flat on ASAP7 by the project's own Tcl flow, with the
+``csi_lane`` instances kept as hierarchy. The flow runs Yosys for synthesis and
+OpenROAD for every later stage, and it is driven by the top ``Makefile``. Every
+setting lives in ``flow/config.mk``, grouped by stage. Timing is closed at the slow
+corner (SS, 0.63 V, 100 C) against the functional constraints, with the fast corner
+(FF) loaded beside it for hold.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make setup``
+     - Memory list ``build/flow/tech/memories.txt`` with run-time copies of the views
+   * - ``make synth``
+     - Netlist ``build/flow/synth/shimmy_csi.synth.v`` and the cell counts per unit
+   * - ``make floorplan``
+     - Core, memories, taps, pins and scan flops in ``build/flow/floorplan/shimmy_csi.odb``
+   * - ``make pdn``
+     - Power grid in ``build/flow/pdn/shimmy_csi.odb``
+   * - ``make place``
+     - Placed, stitched and repaired design in ``build/flow/place/``
+   * - ``make ci-flow``
+     - Synthesis through global placement with every check strict
+   * - ``make check-floorplan``
+     - Floorplan and scan targets on the placed database
+   * - ``make check-faults``
+     - Each check run on its bad input under ``tests/faults/``
+
+Each stage starts from the database of the stage before. A stage is rebuilt only
+when the contents of its inputs change (scripts, netlist, constraints, the previous
+database and its settings), which is recorded in ``inputs.md5`` in its folder.
+Timestamps play no part, so touching a file rebuilds nothing. Logs are kept in
+``build/flow/logs/``.
+
+``RTL_FILES`` and ``LANES`` can be given on the command line (``make synth LANES=5``).
+By default the files are those listed in ``design.json``.
+
+Constraints
+-----------
+
+There are two modes. ``flow/constraints/func.sdc`` holds the functional mode and
+is the one the flow repairs against. ``flow/constraints/shift.sdc`` holds scan
+shift. Both are in ps and fF, and both take their port delays from the mean clock
+arrival at the registers (``at_mean_arrival``), so they stay right once the clock
+tree is built and ``::clock_tree_built`` is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Functional
+     - Shift
+   * - ``clk``
+     - 1000 ps
+     - 10000 ps
+   * - ``hclk``
+     - 4000 ps, asynchronous to ``clk``
+     - 10000 ps
+   * - Case analysis
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``chest_*``
+     - 650 ps in and out
+     - 4000 ps
+   * - ``wt_*``
+     - 500 ps
+     - 4000 ps
+   * - ``rpt_*``
+     - 450 ps
+     - 4000 ps
+   * - AHB-Lite group and ``irq`` (``hclk``)
+     - 1600 ps
+     - 4000 ps
+   * - Test ports and ``scan_in[7]``/``scan_out[7]`` (``hclk``)
+     - half the period of their clock
+     - 4000 ps
+   * - ``rst_n``, ``hresetn``
+     - 0 ps, bounded to 1000 ps into registers, no hold
+     - as functional
+   * - Crossings ``clk`` to ``hclk`` and back
+     - bounded to 1000 ps with ``-ignore_clock_latency``, no hold
+     - as functional
+
+Every input has a minimum delay of 0. Every port is driven by
+``BUFx2_ASAP7_75t_L`` and loaded by 5 fF. The clock uncertainty is 30 ps for setup
+and 8 ps for hold. Cells and nets are derated by 5% early and late, and the memory,
+which has only a typical view, by 10%.
+
+The reset bound is applied only to paths that end at registers, because
+``hresetn`` also gates ``hreadyout``, ``hresp`` and ``irq`` directly. Those three
+output paths are timed as ordinary ``hclk`` paths.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and sets ``LANES`` on the top. Every unit
+instantiated by the top is kept whole while it is mapped, so that its cells can be
+counted (``build/flow/synth/cells_by_unit.txt``). Everything except ``csi_lane`` is
+then flattened, and cell names keep their unit's instance name as a prefix. Flops
+are named after their register with the suffix ``_reg``.
+
+Mapping uses the SS libraries in LVT and RVT, LVT first, so flops and clock
+buffers are LVT. SLVT is left for repair after the clock tree, and must stay below
+35% of the cells. The adder map is left out. ``DFFHQx4`` is excluded because it has
+no scan twin, so every flop maps to ``DFFHQNx1``. The synthesis script also writes
+``synchronizers.txt``, the instance paths of every ``csi_sync`` and
+``csi_reset_sync``, and ``units.txt``, the unit of each top-level instance.
+
+The netlist and the placed DEF are both passed through
+``flow/checks/withdrawn_shape``, which fails if either names ``fakeram7_256x256``.
+That shape is also left out of the memory list that ``make setup`` builds.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The core area is the synthesized cell area plus the memory area (22 macros of
+16.72 x 84 um, 30,899 um2), divided by a utilization of 53%. The core is 1.5 times
+as tall as it is wide, with the long edges west and east. Its width is rounded up
+to 0.432 um (sites and M5 tracks) and its height to 2.16 um (rows and M4 tracks). The
+die adds 2.16 um on each side.
+
+Memories are stacked at a pitch of 84.24 um (39 x 2.16 um), so every macro lies on
+the row grid and its M4 pins lie on M4 tracks. A column of four is 336.72 um tall,
+which is why arrangement A needs a core of at least 340 um.
+
+Arrangement A
+~~~~~~~~~~~~~
+
+When the core is at least 340 um tall, the snapshot store fills four columns of
+four from the south edge, after a 16 um input strip at the west for the
+``chest_`` and ``wt_`` flops. Columns 1 and 3 are mirrored (MY) and columns 2 and 4
+are not (R0), so the pins of each pair face a 16 um channel (A and B) between them.
+The two halves of every bank go to different channels, so each channel carries one
+128-bit half of the read multiplexer. The beam buffer and coefficient cube form two
+columns of three in the north-east corner, B1 mirrored and B2 flush with the east
+edge, with channel C between them. The lanes, sequencer, combiner and search unit
+take the centre, and the quantizer and packer sit south of the beam buffer by the
+east edge.
+
+Arrangement B
+~~~~~~~~~~~~~
+
+A shorter core takes eight columns of three along the north edge, in four pairs
+around 16 um channels, with the last column flush with the east edge. The store
+fills the first three pairs. Its two halves each have one pair and share the
+middle pair, whose two free slots are at the bottom. The beam buffer and cube take
+the fourth pair, and the lanes fill the south band.
+
+The choice is printed by the floorplan step and written to
+``build/flow/floorplan/floorplan.rpt`` with the sizes.
+
+With the current RTL at three lanes (run synth-3 of runs/runs.rst) the figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells
+     - 119,930 (15,920 um2), of which the three lanes hold 72,037
+   * - Core
+     - 242.784 x 365.040 um (88,626 um2), arrangement A
+   * - Die
+     - 247.104 x 369.360 um
+   * - Utilization after the scan swap
+     - 54.2% (cells 17,098 um2 and memories 30,899 um2)
+   * - Scan flops
+     - 10,757, with 12 synchronizer flops kept plain
+   * - Chains
+     - seven of 1,748 or 1,749 flops on ``clk``, one of 80 on ``hclk``
+
+Rows, taps and pins
+~~~~~~~~~~~~~~~~~~~
+
+Rows are cut at the memories with no halo at their sides and 2 um above and below.
+A side halo would shorten the row segments in a 16 um channel below 14 um, where
+the tap inserter places no taps. Taps are placed every 25 um (the rule is 30 um
+along both wells).
+
+The ``chest_`` and ``wt_`` pins are on the west edge, the ``rpt_`` pins on the east
+edge, and every other pin on the south edge, on M4 and M5. Signals are routed on M2
+to M7. M8 and M9 carry only the power grid.
+
+Scan
+~~~~
+
+Every ``DFFHQN`` flop outside the synchronizers is replaced by ``SDFHx1`` of the same
+flavour, with ``SE`` on ``scan_en``. The flops of ``csi_sync`` and ``csi_reset_sync``
+stay plain, so no chain can end on one. After the first global placement the scan
+flops are sorted by clock root. The ``clk`` flops are ordered along 20 um vertical
+strips, alternately up and down, and cut into seven chains of equal length. The
+``hclk`` flops form chain 7. ``scan_in[i]`` drives the first ``SI``, each ``QN``
+drives the next ``SI``, and the last ``QN`` drives ``scan_out[i]``.
+
+``SDFHx1`` has only ``QN``, so every stage inverts. ``build/flow/place/scan_chains.txt``
+gives one line a chain (clock, length and the inversions from ``scan_in`` to
+``scan_out``), followed by one line a flop: chain, position from ``scan_in``,
+inversions from ``scan_in`` to its state, and instance name.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - M1, M2
+     - rails on every row
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - straps
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - mesh
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - mesh, supply pins on M9
+     - 1.6 um
+     - 21.6 um
+   * - M5 over memories
+     - straps across the M4 supply stripes
+     - 0.12 um
+     - 2.16 um
+
+V6 cuts are placed at a pitch of 0.08 um and V8 cuts at 0.114 um, because the
+default arrays break the cut spacing rules. ``VDD`` and ``VSS`` of every cell and
+memory are joined by global connections, and the step fails if
+``check_power_grid`` finds an unconnected shape or any supply pin is left open.
+
+Placement
+---------
+
+Placement reads both corners (``define_corners slow fast``, with the memory's
+typical view in both) and the platform's wire RC, with clock wires estimated on M5.
+Its steps are:
+
+1. Global placement without the pins, then pin placement against it.
+2. Scan stitching by location.
+3. Timing-driven global placement.
+4. Port buffers and ``repair_design``. ``buffer_ports`` skips the inputs under
+   case analysis, so ``test_mode`` and ``scan_en`` get a buffer of their own first.
+5. Setup repair at the slow corner, then detailed placement and
+   ``check_placement``.
+
+Hold is not repaired here, because it waits for the clock tree.
+
+The step writes ``timing.rpt`` (WNS and TNS), ``paths.rpt`` (the 20 worst paths of
+each group), ``area.rpt``, ``electrical.rpt``, ``pin_reach.rpt`` (the distance from
+each ``chest_``, ``wt_`` and ``rpt_`` pin to its first or last flops), the DEF and a
+picture (``shimmy_csi.png``) into ``build/flow/place/``.
+
+Checks
+------
+
+``make ci-flow`` runs synthesis, floorplan and power grid, then global placement
+into ``build/flow/ci/``, and fails on any of the following: an unconstrained
+endpoint or any other ``check_setup`` finding, an SDC object that matches nothing
+(``flow/checks/log_scan``), an illegal placement, an unconnected supply, or a
+missed floorplan target.
+
+``make check-floorplan`` (``flow/checks/floorplan_targets.tcl``) holds a database to
+the limits in ``flow/config.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - utilization
+     - cells, taps and memories over the core between 50% and 60%
+   * - memories
+     - 22, each R0 or MY, on the site and manufacturing grids
+   * - pin channels
+     - 16 um of free core beside the pins of every memory
+   * - keep-outs
+     - no cell on a memory, and no cell in a row shorter than 14 um
+   * - pins
+     - each group on its edge, on M4 or M5
+   * - routing layers
+     - no signal shape above M7
+   * - chains
+     - seven on ``clk`` within 10% of each other and one on ``hclk``, connected as
+       recorded, covering every scan flop, none ending on a synchronizer
+
+``make check-faults`` runs each check on the bad inputs under ``tests/faults/``
+(a netlist with the withdrawn shape, a missing file, a log with an unmatched
+constraint, and a database with a rotated memory and a pin on the wrong edge) and
+fails unless every check fails on its fault.

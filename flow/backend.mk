@@ -1,0 +1,106 @@
+# Shimmy-CSI back end
+
+# Clock tree
+# Clock buffers take the first Vt of the list, as the flops do.
+TREE_VT         := $(firstword $(VT_LIST))
+CTS_BUFFERS     := BUFx4_ASAP7_75t_$(TREE_VT) BUFx8_ASAP7_75t_$(TREE_VT) BUFx12_ASAP7_75t_$(TREE_VT)
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(TREE_VT)
+
+# Routing
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS := 50
+FILL_CELLS      := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Finish and views
+RCX_RULES       := $(PLATFORM)/rcx_patterns.rules
+KLAYOUT_TECH    := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS        := $(foreach vt,$(VT_LIST),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TYPICAL_LIBS    := $(subst _SS_,_TT_,$(SLOW_LIBS))
+VIEWS           := build/views
+
+# Clock targets at every corner, in ps
+CLOCK_SKEW_LIMIT := 30
+PORT_SKEW_LIMIT  := 30
+
+# ECO round: parasitics from sign-off when given, else extracted in the session
+ECO_SPEF_DIR    ?=
+FINISH_FROM     ?= route
+
+export CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
+export TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR FINISH_FROM
+
+.PHONY: cts route finish eco views check-clocks check-vt bumps scan-sim check-backend fault-shell
+
+# Clock tree, hold and setup repair
+CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
+$(BUILD)/cts/inputs.md5: $(PLACE_OUT) FORCE
+	$(call stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/common.tcl $(PLACE_OUT) $(SDC_FUNC),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(CTS_OUT): $(BUILD)/cts/inputs.md5
+	STAGE_DIR=$(BUILD)/cts $(OPENROAD) $(SCRIPTS)/cts.tcl > $(BUILD)/logs/5_cts.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/5_cts.log | tail -20; exit 1; }
+	test -s $@
+	@grep -h "^cts:" $(BUILD)/logs/5_cts.log; cat $(BUILD)/cts/timing.rpt
+cts: $(CTS_OUT)
+
+# Global route, repair, detailed route and fill
+ROUTE_OUT := $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/route/inputs.md5: $(CTS_OUT) FORCE
+	$(call stamp,route,$(SCRIPTS)/route.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(FILL_CELLS))
+$(ROUTE_OUT): $(BUILD)/route/inputs.md5
+	STAGE_DIR=$(BUILD)/route $(OPENROAD) $(SCRIPTS)/route.tcl > $(BUILD)/logs/6_route.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/6_route.log | tail -20; exit 1; }
+	test -s $@
+	@grep -h "^route:" $(BUILD)/logs/6_route.log
+route: $(ROUTE_OUT)
+
+# Extraction, final reports, GDS and picture
+FINAL_OUT := $(BUILD)/final/$(DESIGN).odb
+FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/inputs.md5: $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb FORCE
+	$(call stamp,final,$(SCRIPTS)/finish.tcl $(SCRIPTS)/common.tcl $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb $(SDC_FUNC) $(KLAYOUT_TECH),$(FINISH_FROM))
+$(FINAL_GDS): $(BUILD)/final/inputs.md5
+	STAGE_DIR=$(BUILD)/final $(OPENROAD) $(SCRIPTS)/finish.tcl > $(BUILD)/logs/7_finish.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_finish.log | tail -20; exit 1; }
+	test -s $(FINAL_OUT) && test -s $@
+	$(CHECKS)/withdrawn_shape $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def
+	@grep -h "^finish:" $(BUILD)/logs/7_finish.log; cat $(BUILD)/final/timing.rpt
+finish: $(FINAL_GDS)
+
+# Scripted ECO on the final database, adopted by a second finish when it changed anything
+eco: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/eco $(BUILD)/logs
+	rm -f $(BUILD)/eco/$(DESIGN).odb
+	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/8_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/8_eco.log | tail -20; exit 1; }
+	@grep -h "^eco:" $(BUILD)/logs/8_eco.log
+	if [ -s $(BUILD)/eco/$(DESIGN).odb ]; then $(MAKE) --no-print-directory finish FINISH_FROM=eco; fi
+
+# Hand-off views, in one session for each corner's timing model
+views: $(FINAL_GDS)
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	for session in common shift slow fast; do \
+	    STAGE_DIR=$(VIEWS) VIEW_SESSION=$$session $(OPENROAD) $(SCRIPTS)/views.tcl > $(BUILD)/logs/9_views_$$session.log 2>&1 \
+	        || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/9_views_$$session.log | tail -20; exit 1; }; \
+	    grep -h "^views:" $(BUILD)/logs/9_views_$$session.log; \
+	done
+
+# Clock skew and arrival at every corner
+check-clocks: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/checks $(BUILD)/logs
+	STAGE_DIR=$(BUILD)/checks DB=$(FINAL_OUT) SPEF=$(BUILD)/final/$(DESIGN).spef $(OPENROAD) $(CHECKS)/clock_report.tcl \
+	    > $(BUILD)/logs/check_clocks.log 2>&1 || { grep -h "^clock_report:\|Error" $(BUILD)/logs/check_clocks.log; exit 1; }
+	@grep -h "^clock_report:" $(BUILD)/logs/check_clocks.log
+
+# SLVT share of the final netlist
+check-vt: $(FINAL_GDS)
+	python3 $(CHECKS)/vt_share.py --limit $(SLVT_LIMIT) $(BUILD)/final/$(DESIGN).v
+
+# Supply feed points for sign-off
+bumps: $(FINAL_GDS)
+	python3 $(CHECKS)/bumps.py --pitch 50 $(BUILD)/final/$(DESIGN).def signoff/$(DESIGN).power.toml
+
+# Scan shift through every chain of the final netlist
+scan-sim: $(FINAL_GDS)
+	tb/scan/run_scan.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.txt build/backend/scan
+
+check-backend: check-clocks check-vt scan-sim
+
+# Run a command with the flow's settings, for the fault tests
+fault-shell:
+	$(COMMAND)

@@ -1,0 +1,131 @@
+# Clock skew and arrival report
+
+source [file dirname [info script]]/../scripts/common.tcl
+
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set port_limit $::env(PORT_SKEW_LIMIT)
+set failures 0
+proc miss {message} {
+    puts "clock_report: FAIL $message"
+    incr ::failures
+}
+
+# Read the routed database with its parasitics at every corner
+foreach file [list $::env(DB) $::env(SPEF)] {
+    require {[file exists $file]} "$file is missing"
+}
+read_db $::env(DB)
+set corners {slow fast}
+set typical_found 1
+foreach lib $::env(TYPICAL_LIBS) {
+    if {![file exists $lib]} {
+        set typical_found 0
+    }
+}
+if {$typical_found} {
+    lappend corners typical
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set libs [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
+    foreach lib [concat $libs $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
+    read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+puts "clock_report: corners $corners"
+
+# Gather the latency of every register and memory clock pin
+# The sign-off procedure skips no instance here, so the memories' clock pins count as sinks.
+set latencies [::clock_arrival::latencies {}]
+
+# Find the registers on port paths
+set port_pins [dict create]
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[sta::is_clock_src [sta::get_port_pin_error port $port]]} continue
+    if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+    } else {
+        lappend outputs $port
+    }
+}
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[$end is_path_delay]} continue
+    set pin [get_property $end endpoint_clock_pin]
+    if {$pin ne "" && $pin ne "NULL"} {
+        dict set port_pins [get_full_name $pin] 1
+    }
+}
+foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    set pin [get_property $end startpoint]
+    if {![$pin is_top_level_port]} {
+        dict set port_pins [get_full_name $pin] 1
+    }
+}
+puts "clock_report: [dict size $port_pins] registers on port paths"
+
+# Report each clock at each corner
+set handle [open $out/clock_report.rpt w]
+dict for {clock pins} $latencies {
+    foreach corner $corners {
+        set flops {}
+        set all {}
+        set macro_times {}
+        dict for {pin times} $pins {
+            if {![dict exists $times $corner]} continue
+            set time [expr {[dict get $times $corner] * 1e12}]
+            set name [get_full_name $pin]
+            lappend all [list $time $name]
+            if {[[[$pin instance] cell] name] eq $::env(MACRO)} {
+                lappend macro_times $time
+            } else {
+                lappend flops [list $time $name]
+            }
+        }
+        if {![llength $flops]} continue
+        set flop_times [lmap entry $flops {lindex $entry 0}]
+        set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+        set sorted [lsort -real -index 0 $all]
+        lassign [lindex $sorted 0] earliest earliest_pin
+        lassign [lindex $sorted end] latest latest_pin
+        set skew [expr {$latest - $earliest}]
+        set port_off 0.0
+        set port_pin ""
+        set port_count 0
+        foreach entry $flops {
+            lassign $entry time name
+            if {![dict exists $port_pins $name]} continue
+            incr port_count
+            if {abs($time - $mean) > $port_off} {
+                set port_off [expr {abs($time - $mean)}]
+                set port_pin $name
+            }
+        }
+        set line [format "%-7s %-5s insertion %6.1f ps  skew %6.1f ps over %d pins  port registers %d within %5.1f ps" \
+            $corner $clock $mean $skew [llength $all] $port_count $port_off]
+        if {[llength $macro_times]} {
+            append line [format "  memories %6.1f to %6.1f ps" [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
+        }
+        puts "clock_report: $line"
+        puts $handle $line
+        puts $handle "    earliest $earliest_pin [format %.1f $earliest], latest $latest_pin [format %.1f $latest]"
+        if {$skew >= $skew_limit} {
+            miss "$corner $clock skew [format %.1f $skew] ps, limit $skew_limit ps ($earliest_pin to $latest_pin)"
+        }
+        if {$port_off > $port_limit} {
+            miss "$corner $clock port register $port_pin [format %.1f $port_off] ps from the mean, limit $port_limit ps"
+        }
+    }
+}
+close $handle
+
+if {$failures} {
+    puts "clock_report: FAIL $failures misses"
+    exit 1
+}
+puts "clock_report: pass"

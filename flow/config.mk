@@ -1,0 +1,67 @@
+# Shimmy-CSI flow settings
+
+# Design
+DESIGN      := shimmy_csi
+LANES       ?= 3
+MACRO       := fakeram_256x128
+WITHDRAWN   := fakeram7_256x256
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+THREADS     ?= 8
+
+# Libraries
+LIB_DIR     := $(PLATFORM)/lib/NLDM
+TECH_LEF    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+VT_LIST     := L R
+SLVT_LIMIT  := 35
+lib_files    = $(foreach vt,$(VT_LIST),\
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_LIBS   := $(call lib_files,SS)
+FAST_LIBS   := $(call lib_files,FF)
+CELL_LEFS   := $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+RC_TCL      := $(PLATFORM)/setRC.tcl
+TRACKS_TCL  := $(PLATFORM)/openRoad/make_tracks.tcl
+
+# Synthesis
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DFF_LIB     := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ABC_SCRIPT  ?= $(FLOW_HOME)/scripts/abc_speed.script
+ADDER_MAP   := $(PLATFORM)/../common/lcu_kogge_stone.v
+KEEP_MODULES := csi_lane
+SYNC_MODULES := csi_sync csi_reset_sync
+
+# Floorplan
+UTILIZATION   := 53
+ASPECT        := 1.5
+TALL_CORE_MIN := 340
+CORE_MARGIN   := 2.16
+STRIP_WIDTH   := 16
+CHANNEL_WIDTH := 16
+MACRO_HALO    := 2
+TAP_CELL      := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE  := 25
+PIN_LAYERS    := M4 M5
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+# Placement
+PLACE_DENSITY     := 0.60
+PLACE_TIMING_DRIVEN := 0
+SETUP_MARGIN      := 0
+HOLD_MARGIN       := 10
+CLOCK_WIRE_LAYER  := M5
+
+# Scan
+SCAN_CHAINS_CLK  := 7
+SCAN_CHAINS_HCLK := 1
+SCAN_BALANCE_PCT := 10
+
+# Floorplan checks
+CHECK_UTIL_MIN      := 50
+CHECK_UTIL_MAX      := 60
+CHECK_INPUT_REACH   := 20
+CHECK_OUTPUT_REACH  := 20

@@ -1,0 +1,107 @@
+# Shimmy-CSI clock tree
+
+source [file dirname [info script]]/common.tcl
+
+set start [clock seconds]
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::start}] s"
+}
+
+read_stage place
+read_sdc $::env(SDC_FUNC)
+# Free the test ports so that hold repair covers the scan shift paths too
+# Both ports are constant in every sign-off mode, so paths from them are false here and only clutter setup repair.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports {test_mode scan_en}]
+
+source $::env(RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_dont_use $::env(DONT_USE)
+
+# Report slack at each corner, with the clock tree figures
+proc report_corners {file} {
+    set handle [open $file w]
+    foreach corner {slow fast} {
+        puts $handle [format "%-5s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    close $handle
+    sta::redirect_file_append_begin $file
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+    report_clock_latency -digits 1
+    sta::redirect_file_end
+    puts [exec head -2 $file]
+}
+
+# Build the tree with the memories clustered among the flops
+# The builder gives block masters a tree of their own, clocked far from the flops, so the memory master is typed as
+# a core cell while the tree is built. Dummy loads are left out because the builder finds no physical master for
+# them with two corners loaded (CTS-0118).
+set memory_master [[ord::get_db] findMaster $::env(MACRO)]
+$memory_master setType CORE
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+$memory_master setType BLOCK
+puts "cts: tree built ([elapsed])"
+detailed_placement
+
+# Report the memory clock arrivals against the core clock's flops
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_times {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && [get_property [get_cells -of_objects $pin] ref_name] ne $::env(MACRO)} {
+        lappend flop_times $time
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+set handle [open $out/memory_clocks.rpt w]
+puts $handle [format "flops %d  arrival %.1f to %.1f ps  mean %.1f ps" [llength $flop_times] \
+    [tcl::mathfunc::min {*}$flop_times] [tcl::mathfunc::max {*}$flop_times] $mean]
+foreach inst [memory_instances] {
+    set time [get_property [sta::find_pin [[$inst findITerm clk] getName]] arrival_max_rise]
+    puts $handle [format "%-44s %7.1f ps  %+6.1f ps from the flop mean" [string map {\\ ""} [$inst getName]] $time [expr {$time - $mean}]]
+}
+close $handle
+puts "cts: [exec head -1 $out/memory_clocks.rpt]"
+
+# Time with the built tree
+# The SDC is read again so that the port budgets follow the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+report_corners $out/timing_tree.rpt
+
+# Repair setup and hold at both corners
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+puts "cts: repair_timing done ([elapsed])"
+
+# Legalize
+detailed_placement
+set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
+require {!$illegal} "check_placement: $message"
+
+# Report the repaired tree and slack
+estimate_parasitics -placement
+report_corners $out/timing.rpt
+sta::redirect_file_begin $out/paths.rpt
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_checks -path_delay min -fields {slew cap fanout}
+sta::redirect_file_end
+sta::redirect_file_begin $out/area.rpt
+report_design_area
+report_cell_usage
+sta::redirect_file_end
+puts [exec head -1 $out/area.rpt]
+
+write_stage
+puts "cts: done ([elapsed])"

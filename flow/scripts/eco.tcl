@@ -1,0 +1,158 @@
+# Shimmy-CSI timing ECO
+
+source [file dirname [info script]]/common.tcl
+
+set start [clock seconds]
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::start}] s"
+}
+
+read_stage final
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+
+# Read sign-off's parasitics, or extract our own
+set spef_dir $::env(ECO_SPEF_DIR)
+if {$spef_dir ne ""} {
+    foreach {corner name} {slow SS fast FF} {
+        set spef $spef_dir/$name.spef
+        require {[file exists $spef]} "$spef is missing"
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+        read_spef -corner $corner $spef
+    }
+    puts "eco: parasitics from $spef_dir"
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $out/extracted.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/extracted.spef
+    }
+    puts "eco: parasitics extracted ([elapsed])"
+}
+
+# Read the constraints after the parasitics
+# The port budgets take the register nearest the mean clock arrival, which is chosen as the SDC is read.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+# Free the test ports so that hold repair covers the scan shift paths too
+# Both ports are constant in every sign-off mode, so paths from them are false here and only clutter setup repair.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports {test_mode scan_en}]
+
+# Count what fails at each corner
+proc failing {label} {
+    set count 0
+    set handle [open $::out/$label.rpt w]
+    foreach corner {slow fast} {
+        set setup [sta::worst_slack -max -scene $corner]
+        set hold [sta::worst_slack -min -scene $corner]
+        puts $handle [format "%-5s setup wns %8.1f ps  hold wns %8.1f ps" $corner $setup $hold]
+        incr count [expr {($setup < 0) + ($hold < 0)}]
+    }
+    # The SDC sets no fanout limit, and the fanout count crashes the timer in this release.
+    set limits [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+    puts $handle "limit violations $limits"
+    close $handle
+    foreach {kind number} $limits {
+        incr count $number
+    }
+    puts [exec cat $::out/$label.rpt]
+    return $count
+}
+set before [failing before]
+
+# Do nothing when nothing fails
+if {$before == 0} {
+    puts "eco: nothing to repair, database unchanged"
+    exit
+}
+
+# Record each cell and net as routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc pins_of {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    return [lsort $names]
+}
+set routed [dict create]
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set routed [$net getName] [pins_of $net]
+    }
+}
+
+# Repair with the routed parasitics
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+puts "eco: repair done ([elapsed])"
+
+# Legalize only new and resized cells
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
+require {!$illegal} "check_placement: $message"
+
+# Rip up every net whose pins changed or moved
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+                odb::dbWire_destroy [$net getWire]
+                incr changed
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && (![dict exists $routed [$net getName]] || [dict get $routed [$net getName]] ne [pins_of $net])} {
+        odb::dbWire_destroy $wire
+        incr changed
+    }
+}
+puts "eco: $changed nets to route again"
+
+# Route the changes
+global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion
+detailed_route -output_drc $out/drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route done with $violations violations ([elapsed])"
+
+# Fill the rows and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+require {$violations == 0} "$violations routing violations after the ECO (see $out/drc.rpt)"
+
+write_stage
+puts "eco: done ([elapsed])"

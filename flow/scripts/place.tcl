@@ -1,0 +1,317 @@
+# Shimmy-CSI placement
+
+source [file dirname [info script]]/common.tcl
+
+set start [clock seconds]
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::start}] s"
+}
+
+read_stage pdn
+read_sdc $::env(SDC_FUNC)
+source $::env(RC_TCL)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Spread the cells, then place the pins against them
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+place_ports
+puts "place: initial placement done ([elapsed])"
+
+# Find the clock port behind a clock pin, through gates and buffers
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Order flops along vertical strips, alternately up and down
+proc serpentine {flops strip} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column [expr {int($x / $strip)}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $height [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+        lappend ordered [lindex $entry 3]
+    }
+    return $ordered
+}
+
+# Sort the scan flops by clock domain
+set domains [dict create clk {} hclk {}]
+set unclocked 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {[dict exists $domains $root]} {
+        dict lappend domains $root $inst
+    } else {
+        incr unclocked
+    }
+}
+require {$unclocked == 0} "$unclocked scan flops reach neither clk nor hclk"
+
+# Split the domains into chains of equal length
+set strip [expr {int(20 * $dbu)}]
+set chains {}
+set clk_flops [serpentine [dict get $domains clk] $strip]
+set clk_count $::env(SCAN_CHAINS_CLK)
+set total [llength $clk_flops]
+for {set i 0} {$i < $clk_count} {incr i} {
+    set first [expr {$i * $total / $clk_count}]
+    set last [expr {($i + 1) * $total / $clk_count - 1}]
+    lappend chains [list clk [lrange $clk_flops $first $last]]
+}
+lappend chains [list hclk [serpentine [dict get $domains hclk] $strip]]
+
+# Remove a tie cell left with no load
+proc drop_unloaded_tie {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set loads 0
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend ties [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# Stitch each chain: scan_in, SI through QN, scan_out
+# SDFHx1 has only QN, so the state shifted into flop j is inverted j times from scan_in.
+set handle [open $out/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    lassign $chain clock flops
+    set in_bterm [$block findBTerm "scan_in\[$index\]"]
+    set out_bterm [$block findBTerm "scan_out\[$index\]"]
+    set previous [$in_bterm getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+        $in_bterm connect $previous
+    }
+    puts $handle "chain $index clock $clock length [llength $flops] scan_in scan_in\[$index\] scan_out scan_out\[$index\] scan_out_inversions [expr {[llength $flops] % 2}]"
+    set position 0
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        lassign [$inst getLocation] x y
+        puts $handle [format "%d %d %d %s" $index $position [expr {$position % 2}] [string map {\\ ""} [$inst getName]]]
+        incr position
+    }
+    set tied [$out_bterm getNet]
+    $out_bterm disconnect
+    $out_bterm connect $previous
+    if {$tied ne "NULL"} {
+        drop_unloaded_tie $tied
+    }
+    puts "place: chain $index on $clock, [llength $flops] flops"
+    incr index
+}
+close $handle
+
+# Hold the chain lengths within the balance limit
+set lengths {}
+foreach chain [lrange $chains 0 [expr {$clk_count - 1}]] {
+    lappend lengths [llength [lindex $chain 1]]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+require {$longest - $shortest <= $longest * $::env(SCAN_BALANCE_PCT) / 100.0} "clk chains range from $shortest to $longest flops"
+
+# Place again with the stitched chains
+# The timing-driven mode repairs every net in each of its iterations, which took
+# over an hour at this size, so it is left to PLACE_TIMING_DRIVEN.
+if {$::env(PLACE_TIMING_DRIVEN)} {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY)
+} else {
+    global_placement -density $::env(PLACE_DENSITY)
+}
+puts "place: placement with chains done ([elapsed])"
+
+# Report the constraint checks
+proc report_setup_checks {file} {
+    sta::redirect_file_begin $file
+    check_setup -verbose
+    sta::redirect_file_end
+    set handle [open $file]
+    set text [string trim [read $handle]]
+    close $handle
+    return $text
+}
+estimate_parasitics -placement
+set problems [report_setup_checks $out/check_setup.rpt]
+if {$problems ne ""} {
+    puts $problems
+}
+
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+    require {$problems eq ""} "check_setup reports problems (see $out/check_setup.rpt)"
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+    detailed_placement
+    set illegal [catch {check_placement -verbose} message]
+    require {!$illegal} "check_placement: $message"
+    write_stage
+    puts "place: global placement checks passed ([elapsed])"
+    exit
+}
+
+# Buffer the ports, then repair slew, capacitance and fanout
+# buffer_ports skips inputs under case analysis, so test_mode and scan_en get their buffers by hand.
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name ${port}_buffer
+}
+repair_design
+puts "place: repair_design done ([elapsed])"
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner, as hold waits for the clock tree
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+puts "place: repair_timing done ([elapsed])"
+
+# Legalize
+detailed_placement
+sta::redirect_file_begin $out/electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
+require {!$illegal} "check_placement: $message"
+estimate_parasitics -placement
+set problems [report_setup_checks $out/check_setup.rpt]
+write_stage
+
+# Report timing, area and reach to the pins
+sta::redirect_file_begin $out/timing.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+sta::redirect_file_end
+sta::redirect_file_begin $out/paths.rpt
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout}
+sta::redirect_file_end
+sta::redirect_file_begin $out/area.rpt
+report_design_area
+report_cell_usage
+sta::redirect_file_end
+puts [exec cat $out/timing.rpt]
+puts [exec head -3 $out/area.rpt]
+
+# Distance from each port to its first or last flops
+# Flops reached from a port through at most a few cells
+proc flops_behind {net direction depth} {
+    set found {}
+    if {$depth == 0} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set sequential [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+        if {$direction eq "in" && [$iterm isInputSignal]} {
+            if {$sequential} {
+                lappend found $inst
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[flops_behind [$output getNet] $direction [expr {$depth - 1}]]
+                }
+            }
+        } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+            if {$sequential} {
+                lappend found $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend found {*}[flops_behind [$input getNet] $direction [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc reach {patterns direction} {
+    set worst {}
+    foreach bterm [$::block getBTerms] {
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched || [$bterm getNet] eq "NULL"} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach inst [lsort -unique [flops_behind [$bterm getNet] $direction 4]] {
+            lassign [$inst getLocation] x y
+            set distance [expr {(abs($x - $px) + abs($y - $py)) / double($::dbu)}]
+            set key [$inst getName]
+            if {![dict exists $worst $key] || [dict get $worst $key] < $distance} {
+                dict set worst $key $distance
+            }
+        }
+    }
+    return $worst
+}
+set handle [open $out/pin_reach.rpt w]
+foreach {label ports direction limit} [list chest_in {chest_valid chest_data* chest_tag*} in $::env(CHECK_INPUT_REACH) \
+        wt_in {wt_valid wt_data* wt_last} in $::env(CHECK_INPUT_REACH) \
+        rpt_out {rpt_valid rpt_data* rpt_last} out $::env(CHECK_OUTPUT_REACH)] {
+    set distances [dict values [reach $ports $direction]]
+    set far 0
+    foreach distance $distances {
+        if {$distance > $limit} {
+            incr far
+        }
+    }
+    set line [format "%-9s flops %4d  max %6.1f um  mean %6.1f um  beyond %s um: %d" $label [llength $distances] \
+        [tcl::mathfunc::max 0 {*}$distances] [expr {[llength $distances] ? [tcl::mathop::+ {*}$distances] / [llength $distances] : 0}] $limit $far]
+    puts $handle $line
+    puts "place: $line"
+}
+close $handle
+puts "place: done ([elapsed])"

@@ -1,0 +1,180 @@
+Shimmy-CSI runs
+===============
+
+Every run below was made on this machine with the flow of the commit it names.
+Figures that rest on the macros' typical-only timing view are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - synth-1 (LANES 4, area script, behavioural adders)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none yet
+     - none yet
+     - 209,772
+     - 24,086
+   * - floorplan-1 (from synth-1)
+     - power grid
+     - not timed
+     - not timed
+     - not timed
+     - none yet
+     - none yet
+     - 209,772
+     - 104,008 core
+   * - place-1 (from synth-1)
+     - global placement, stopped in timing-driven repair
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 209,772
+     - 104,008 core
+   * - synth-2 (LANES 4, area script, full-adder cells)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none yet
+     - none yet
+     - 194,002
+     - 21,867
+
+   * - synth-3 (LANES 3, speed script, behavioural adders)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none yet
+     - none yet
+     - 119,930
+     - 15,920
+   * - floorplan-3 (from synth-3)
+     - power grid, then global placement in CI
+     - not timed
+     - not timed
+     - not timed
+     - none yet
+     - none yet
+     - 119,930
+     - 88,626 core
+
+Run records
+-----------
+
+synth-1: first synthesis of the full RTL
+  The first synthesis counted 209,772 cells, against the planned 50,000 and the
+  sign-off allowance of 1.5 times the ``cells`` setting (150,000). The lanes took
+  150,664 of them, 37,666 each.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Unit
+       - Copies
+       - Cells
+       - Area (um2)
+     * - csi_lane
+       - 4
+       - 150,664
+       - 17,259.5
+     * - csi_search
+       - 1
+       - 19,609
+       - 2,147.1
+     * - csi_sequencer
+       - 1
+       - 12,312
+       - 1,399.6
+     * - csi_combiner
+       - 1
+       - 8,471
+       - 1,058.3
+     * - csi_snapshot_store
+       - 1
+       - 4,619
+       - 466.6
+     * - csi_quantizer
+       - 1
+       - 4,491
+       - 540.3
+     * - others
+       - 
+       - 9,606
+       - 1,273.6
+
+  A lane holds 32 exact 16 x 10 products a cycle, two compressor trees of about
+  1,430 full adders each and a square tree. The synthesis script that maps for
+  delay rebuilt every behavioural full adder from several gates and duplicated
+  logic on the tree paths. The floorplan of this netlist gave a core of 263.088 by
+  395.280 um (arrangement A, since the core is taller than 340 um) at 54.1%
+  utilization after the scan swap, and 12,321 flops were swapped to SDFHx1 with 12
+  synchronizer flops left plain. Timing-driven global placement of 212,000 nets had
+  repaired only 49,000 nets after 20 minutes, so the run was stopped.
+
+synth-2: full-adder cells
+  The full adder is now the kit's FAx1 cell with two output inverters. That took
+  the lanes from 150,664 to 134,918 cells (23,192 adder cells), and the total to
+  194,002. Most of a lane is still the Booth partial-product selection and the
+  delay-mapped glue around the trees. The adder cells also slowed the RTL
+  simulation about twelve times (0.8 us of simulated time a second against 10), so
+  the sign-off bench took 1,262 s, and the change was taken back.
+
+synth-3: lane count and mapping script
+  ABC's speed script maps the trees with far fewer gates than the script used
+  before, and the lane count was set to 3, the setting nearest the planned 50,000.
+  The total is 119,930 cells, under the sign-off allowance of 150,000 and still more
+  than twice the plan. The planned size is corrected in the specification rather
+  than cutting the design.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Unit
+       - Copies
+       - Cells
+       - Area (um2)
+     * - csi_lane
+       - 3
+       - 72,037
+       - 9,917.4
+     * - csi_search
+       - 1
+       - 13,697
+       - 1,709.4
+     * - csi_sequencer
+       - 1
+       - 11,144
+       - 1,318.7
+     * - csi_combiner
+       - 1
+       - 7,239
+       - 968.5
+     * - csi_quantizer
+       - 1
+       - 4,569
+       - 569.4
+     * - others
+       - 
+       - 11,244
+       - 1,436.0
+
+  The floorplan of this netlist is arrangement A, with a core of 242.784 by
+  365.040 um (die 247.104 by 369.360 um) at 54.2% utilization after the scan swap
+  of 10,757 flops. The pre-layout timing of the speed script is worse than the
+  other's: the lane's Booth stage missed by 78 ps and its carry-propagate stage by
+  303 ps in a unit trial without wires, so the lanes need a faster adder map or
+  another register before placement can close.

@@ -1,0 +1,53 @@
+#!/bin/bash
+# Run every flow check on its bad input and expect a failure
+
+cd "$(dirname "$0")/../.."
+out=build/flow/faults
+mkdir -p "$out"
+misses=0
+
+expect_fail() {
+    local name=$1 pattern=$2
+    shift 2
+    echo "faults: $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "faults: MISS $name passed on a bad input"
+        misses=$((misses + 1))
+    elif ! grep -q "$pattern" "$out/$name.log"; then
+        echo "faults: MISS $name failed without '$pattern'"
+        tail -5 "$out/$name.log"
+        misses=$((misses + 1))
+    else
+        echo "faults: ok, $name failed as expected"
+        grep "$pattern" "$out/$name.log" | head -3
+    fi
+}
+
+# Withdrawn shape in a netlist, and a file that is missing
+expect_fail withdrawn_netlist "FAIL.*fakeram7_256x256" flow/checks/withdrawn_shape tests/faults/withdrawn_netlist.v
+expect_fail withdrawn_missing "FAIL.*missing" flow/checks/withdrawn_shape "$out/no_such.def"
+
+# SDC object that matches nothing
+expect_fail unmatched_sdc "FAIL.*match nothing" flow/checks/log_scan tests/faults/unmatched_sdc.log
+
+# Floorplan with a rotated memory and a pin on the wrong edge
+good=${FAULT_GOOD_DB:-build/flow/ci/shimmy_csi.odb}
+chains=${FAULT_GOOD_CHAINS:-build/flow/ci/scan_chains.txt}
+if [ ! -s "$good" ]; then
+    echo "faults: MISS bad_floorplan, $good is needed to build the fault"
+    misses=$((misses + 1))
+else
+    DB=$good FAULT_DB=$out/bad_floorplan.odb openroad -no_init -exit tests/faults/bad_floorplan.tcl > "$out/bad_floorplan_build.log" 2>&1
+    expect_fail bad_floorplan "FAIL memory orientation" make --no-print-directory check-floorplan FLOORPLAN_DB=$out/bad_floorplan.odb CHAINS=$chains
+    grep -q "FAIL pin sides" build/flow/logs/check_floorplan.log || { echo "faults: MISS pin sides not flagged"; misses=$((misses + 1)); }
+fi
+
+# Own sign-off scripts on small bad inputs
+expect_fail backend_vt_share "vt_share: FAIL" tests/faults/backend_vt_share.sh
+expect_fail backend_bumps "bumps: FAIL" tests/faults/backend_bumps.sh
+
+if [ $misses -ne 0 ]; then
+    echo "faults: $misses checks missed their fault"
+    exit 1
+fi
+echo "faults: every check failed on its bad input"
