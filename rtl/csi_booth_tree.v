@@ -104,7 +104,7 @@ module csi_booth_tree #(
         end
     endgenerate
 
-    // Gather the top-digit negation bits
+    // Gather the top-digit negation bits, at most 16 products
     generate
         for (product = 0; product < 16; product = product + 1) begin : top_bits
             if (product < PRODUCTS) begin : used

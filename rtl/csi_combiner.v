@@ -315,11 +315,20 @@ module csi_combiner (
     reg [255:0] word_0;
     reg [255:0] word_1;
     wire        zq_take = out_ready & last_antenna_out;
+    wire [31:0] zq_0 = {saturate(imag_0), saturate(real_0)};
+    wire [31:0] zq_1 = {saturate(imag_1), saturate(real_1)};
+
+    // Decode one enable per slot instead of writing through a variable
+    // part-select. Yosys lowers that write to an out-of-range indexed select,
+    // which Verilator evaluates as slot 0 for every bin.
+    integer slot;
 
     always @(posedge clk) begin
-        if (zq_take) begin
-            word_0[32*f_out[2:0] +: 32] <= {saturate(imag_0), saturate(real_0)};
-            word_1[32*f_out[2:0] +: 32] <= {saturate(imag_1), saturate(real_1)};
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            if (zq_take & (f_out[2:0] == slot[2:0])) begin
+                word_0[32*slot +: 32] <= zq_0;
+                word_1[32*slot +: 32] <= zq_1;
+            end
         end
     end
 

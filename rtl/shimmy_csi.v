@@ -1,7 +1,7 @@
 // Shimmy-CSI top
 
 module shimmy_csi #(
-    parameter LANES = 4
+    parameter LANES = 3
 ) (
     input          clk,
     input          rst_n,

@@ -182,12 +182,14 @@ if {$problems ne ""} {
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     require {$problems eq ""} "check_setup reports problems (see $out/check_setup.rpt)"
-    foreach net {VDD VSS} {
-        check_power_grid -net $net
-    }
     detailed_placement
     set illegal [catch {check_placement -verbose} message]
     require {!$illegal} "check_placement: $message"
+
+    # Check the grid once every cell sits on a row, since a cell off its row has loose rails
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
     write_stage
     puts "place: global placement checks passed ([elapsed])"
     exit

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 # Rotate the first memory by 90 degrees
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
         $inst setOrient R90
         puts "fault: rotated [$inst getName]"
         break
