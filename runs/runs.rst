@@ -72,6 +72,16 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 119,930
      - 88,626 core
 
+   * - place-ci-3 (from floorplan-3, global placement, no repair)
+     - global placement, legalized
+     - -10,742 before any buffering
+     - -14,136
+     - not timed
+     - not routed
+     - not routed
+     - 119,530 placed
+     - 88,626 core
+
 Run records
 -----------
 
@@ -178,3 +188,31 @@ synth-3: lane count and mapping script
   other's: the lane's Booth stage missed by 78 ps and its carry-propagate stage by
   303 ps in a unit trial without wires, so the lanes need a faster adder map or
   another register before placement can close.
+
+place-ci-3: global placement of the three-lane netlist
+  ``make ci-flow`` placed the netlist without timing-driven iterations, stitched
+  seven ``clk`` chains of 1,525 or 1,526 flops and one ``hclk`` chain of 80,
+  legalized it and passed every floorplan and scan target::
+
+      check: pass utilization (54.2% against 50 to 60%)
+      check: pass memory orientation (0 not R0 or MY)
+      check: pass pin channels (0 memories without a 16.0 um channel at their pins)
+      check: pass chain balance (clk chain lengths 1525 1525 1525 1526 1525 1525 1526)
+      check: pass chain ends (0 chains end on a synchronizer)
+
+  The timing-driven mode had been tried first. It repairs every net in each of its
+  iterations, and after 20 minutes it had repaired 49,000 of 212,000 nets of the
+  first netlist, so it is now off (``PLACE_TIMING_DRIVEN``). The grid check also
+  failed once (PSM-0069) because it ran before legalization, when cells still stood
+  off their rows; it now runs after ``detailed_placement``.
+
+  Timing read on this database with placement parasitics, before any buffering or
+  repair, is not a closure figure. The worst path (-10,742 ps) runs through a
+  sequencer state decode that drives 1,216 loads with no buffer, and the next
+  group is the bridge's core-reset synchronizer input (-392 ps), which fans out
+  through a 131-load gate. ``repair_design`` and ``repair_timing`` in ``make place``
+  are the next run; until then the 800 ps stage budget is unproven.
+
+  ``signoff run --early`` on this database passed lock, placement (taps),
+  constrained and exceptions, and failed sdc only on the input delays of the reset
+  pins, which are listed as open.
