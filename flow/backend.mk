@@ -14,7 +14,7 @@ FILL_CELLS      := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP
 # Finish and views
 RCX_RULES       := $(PLATFORM)/rcx_patterns.rules
 KLAYOUT_TECH    := $(PLATFORM)/KLayout/asap7.lyt
-CELL_GDS        := $(foreach vt,$(VT_LIST),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS        := $(foreach vt,$(VT_LIST) $(REPAIR_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TYPICAL_LIBS    := $(subst _SS_,_TT_,$(SLOW_LIBS))
 VIEWS           := build/views
 
@@ -29,7 +29,7 @@ FINISH_FROM     ?= route
 export CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR FINISH_FROM
 
-.PHONY: cts route finish eco views check-clocks check-vt bumps scan-sim check-backend fault-shell
+.PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend fault-shell
 
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
@@ -41,14 +41,24 @@ $(CTS_OUT): $(BUILD)/cts/inputs.md5
 	@grep -h "^cts:" $(BUILD)/logs/5_cts.log; cat $(BUILD)/cts/timing.rpt
 cts: $(CTS_OUT)
 
-# Global route, repair, detailed route and fill
-ROUTE_OUT := $(BUILD)/route/$(DESIGN).odb
-$(BUILD)/route/inputs.md5: $(CTS_OUT) FORCE
-	$(call stamp,route,$(SCRIPTS)/route.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS) $(FILL_CELLS))
-$(ROUTE_OUT): $(BUILD)/route/inputs.md5
-	STAGE_DIR=$(BUILD)/route $(OPENROAD) $(SCRIPTS)/route.tcl > $(BUILD)/logs/6_route.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/6_route.log | tail -20; exit 1; }
+# Global route, repair and antennas
+GROUTE_OUT := $(BUILD)/groute/$(DESIGN).odb
+$(BUILD)/groute/inputs.md5: $(CTS_OUT) FORCE
+	$(call stamp,groute,$(SCRIPTS)/groute.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS))
+$(GROUTE_OUT): $(BUILD)/groute/inputs.md5
+	STAGE_DIR=$(BUILD)/groute $(OPENROAD) $(SCRIPTS)/groute.tcl > $(BUILD)/logs/6_groute.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/6_groute.log | tail -20; exit 1; }
 	test -s $@
-	@grep -h "^route:" $(BUILD)/logs/6_route.log
+	@grep -h "^route:" $(BUILD)/logs/6_groute.log
+groute: $(GROUTE_OUT)
+
+# Detailed route and fill
+ROUTE_OUT := $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/route/inputs.md5: $(GROUTE_OUT) FORCE
+	$(call stamp,route,$(SCRIPTS)/route.tcl $(SCRIPTS)/common.tcl $(GROUTE_OUT),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
+$(ROUTE_OUT): $(BUILD)/route/inputs.md5
+	STAGE_DIR=$(BUILD)/route $(OPENROAD) $(SCRIPTS)/route.tcl > $(BUILD)/logs/7_route.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_route.log | tail -20; exit 1; }
+	test -s $@
+	@grep -h "^route:" $(BUILD)/logs/7_route.log
 route: $(ROUTE_OUT)
 
 # Extraction, final reports, GDS and picture
@@ -57,18 +67,18 @@ FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 $(BUILD)/final/inputs.md5: $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb FORCE
 	$(call stamp,final,$(SCRIPTS)/finish.tcl $(SCRIPTS)/common.tcl $(BUILD)/$(FINISH_FROM)/$(DESIGN).odb $(SDC_FUNC) $(KLAYOUT_TECH),$(FINISH_FROM))
 $(FINAL_GDS): $(BUILD)/final/inputs.md5
-	STAGE_DIR=$(BUILD)/final $(OPENROAD) $(SCRIPTS)/finish.tcl > $(BUILD)/logs/7_finish.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_finish.log | tail -20; exit 1; }
+	STAGE_DIR=$(BUILD)/final $(OPENROAD) $(SCRIPTS)/finish.tcl > $(BUILD)/logs/8_finish.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/8_finish.log | tail -20; exit 1; }
 	test -s $(FINAL_OUT) && test -s $@
 	$(CHECKS)/withdrawn_shape $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def
-	@grep -h "^finish:" $(BUILD)/logs/7_finish.log; cat $(BUILD)/final/timing.rpt
+	@grep -h "^finish:" $(BUILD)/logs/8_finish.log; cat $(BUILD)/final/timing.rpt
 finish: $(FINAL_GDS)
 
 # Scripted ECO on the final database, adopted by a second finish when it changed anything
 eco: $(FINAL_GDS)
 	@mkdir -p $(BUILD)/eco $(BUILD)/logs
 	rm -f $(BUILD)/eco/$(DESIGN).odb
-	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/8_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/8_eco.log | tail -20; exit 1; }
-	@grep -h "^eco:" $(BUILD)/logs/8_eco.log
+	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/9_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/9_eco.log | tail -20; exit 1; }
+	@grep -h "^eco:" $(BUILD)/logs/9_eco.log
 	if [ -s $(BUILD)/eco/$(DESIGN).odb ]; then $(MAKE) --no-print-directory finish FINISH_FROM=eco; fi
 
 # Hand-off views, in one session for each corner's timing model

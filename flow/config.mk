@@ -22,6 +22,17 @@ lib_files    = $(foreach vt,$(VT_LIST),\
 SLOW_LIBS   := $(call lib_files,SS)
 FAST_LIBS   := $(call lib_files,FF)
 CELL_LEFS   := $(foreach vt,$(VT_LIST),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Timing repair from placement on may also use SLVT cells, which synthesis leaves out
+REPAIR_VT   := SL
+repair_files = $(foreach vt,$(REPAIR_VT),\
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+REPAIR_SLOW_LIBS := $(call repair_files,SS)
+REPAIR_FAST_LIBS := $(call repair_files,FF)
+REPAIR_LEFS := $(foreach vt,$(REPAIR_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 RC_TCL      := $(PLATFORM)/setRC.tcl
 TRACKS_TCL  := $(PLATFORM)/openRoad/make_tracks.tcl
 

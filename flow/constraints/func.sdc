@@ -78,13 +78,12 @@ set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# The pins carry no budget of their own, so the delay is zero at their own clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
-# rst_n and hresetn are asynchronous at the pins and are sampled by their reset synchronizers, so their paths into registers are bounded instead of budgeted.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
-# No hold check into the registers, as the synchronizers absorb any arrival.
-set_false_path -hold -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
+# rst_n and hresetn feed only their reset synchronizers and the bus outputs that the reset forces. They are timed as
+# ordinary inputs of their own clocks, with half a period from outside, which bounds the path into the first stage.
+set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$fabric -max 2000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings between clk and hclk
 # Every crossing is a request, acknowledge or held data word qualified by a two-flop synchronizer in the bridge, so it is bounded to one core period.

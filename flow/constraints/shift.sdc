@@ -60,13 +60,11 @@ set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Asynchronous resets
-# The pins carry no budget of their own, so the delay is zero at their own clock.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$fabric 0 [get_ports hresetn]
-# With the synchronizers bypassed, rst_n and hresetn reach every reset register directly, so their paths into registers keep a bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
-# No hold check into the registers, as the tester holds the resets through shift.
-set_false_path -hold -from [get_ports {rst_n hresetn}] -to [all_registers -data_pins]
+# With the synchronizers bypassed, the tester drives rst_n and hresetn as ordinary inputs of their own clocks, timed like every other port.
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$fabric -max 4000 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Crossings between clk and hclk
 # The tester clocks are unrelated, and every functional crossing is bounded as in functional mode.

@@ -16,23 +16,38 @@ proc read_views {} {
 
 # Read the slow and fast libraries as two corners
 # The macro has one typical view, which serves both corners.
-proc read_corners {} {
+proc read_corners {{repair 0}} {
     source $::env(PLATFORM)/liberty_suppressions.tcl
     # The kit's FF and SS libraries differ in a few XOR and half-adder arcs
     suppress_message STA 1111
     define_corners slow fast
-    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    set slow [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+    set fast [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]
+    if {$repair} {
+        lappend slow {*}$::env(REPAIR_SLOW_LIBS)
+        lappend fast {*}$::env(REPAIR_FAST_LIBS)
+    }
+    foreach lib $slow {
         read_liberty -corner slow $lib
     }
-    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    foreach lib $fast {
         read_liberty -corner fast $lib
     }
 }
 
 # Read the database of the stage before
+# Placement and later stages may also swap cells to the repair Vt, whose masters are added once.
 proc read_stage {stage} {
     read_db build/flow/$stage/$::design.odb
-    read_corners
+    if {$stage ne "floorplan"} {
+        foreach lef $::env(REPAIR_LEFS) {
+            set library [file rootname [file tail $lef]]
+            if {[[ord::get_db] findLib $library] eq "NULL"} {
+                read_lef -library $lef
+            }
+        }
+    }
+    read_corners [expr {$stage ne "floorplan"}]
 }
 
 # Every macro instance of the design's memory master

@@ -199,6 +199,11 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 # buffer_ports skips inputs under case analysis, so test_mode and scan_en get their buffers by hand.
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Drop the synthesis buffers, which ABC strings into serial chains of up to ten stages, and buffer again by placement
+set synth_buffers [llength [get_cells -quiet -filter "ref_name =~ BUFx*" *]]
+remove_buffers
+puts "place: $synth_buffers synthesis buffers removed ([elapsed])"
 buffer_ports -inputs -outputs
 foreach port {test_mode scan_en} {
     set net [[$block findBTerm $port] getNet]

@@ -1,0 +1,109 @@
+# Shimmy-CSI global routing
+
+source [file dirname [info script]]/common.tcl
+
+set start [clock seconds]
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::start}] s"
+}
+
+read_stage cts
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+
+# Report slack at each corner
+proc report_corners {file} {
+    set handle [open $file w]
+    foreach corner {slow fast} {
+        puts $handle [format "%-5s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps  tns %10.1f ps" $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+    }
+    close $handle
+    puts [exec cat $file]
+}
+
+# Count the overflowing gcells in a congestion report
+# The router writes the report only when some gcell overflows, so a missing file is a clean route.
+proc congestion_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    if {$count == 0 && [file size $file] > 0} {
+        set count 1
+    }
+    return $count
+}
+
+# Stop before detailed routing on any overflow
+proc require_no_overflow {file} {
+    set markers [congestion_markers $file]
+    puts "route: [file tail $file] lists $markers congested gcells"
+    if {$markers > 0} {
+        write_db $::out/$::design.congested.odb
+        require 0 "global route overflows in $markers gcells (see $file)"
+    }
+}
+
+# Route signals and clocks on M2 to M7
+# M8 and M9 carry the supply mesh and the pins only.
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $layers
+set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
+
+# Route globally
+file delete $out/congestion.rpt $out/congestion_repair.rpt
+global_route -congestion_report_file $out/congestion.rpt -congestion_iterations $::env(ROUTE_ITERATIONS) \
+    -allow_congestion -verbose
+puts "route: global route done ([elapsed])"
+require_no_overflow $out/congestion.rpt
+
+# Read the constraints once the wires are estimated
+# The port budgets take the register nearest the mean clock arrival, which is chosen as the SDC is read.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+# Free the test ports so that hold repair covers the scan shift paths too
+# Both ports are constant in every sign-off mode, so paths from them are false here and only clutter setup repair.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports {test_mode scan_en}]
+
+# Repair with global route parasitics
+# Only the worst setup path is repaired here, as the tree stage repaired them all and the ECO round works from
+# extracted parasitics. Hold is repaired at every endpoint.
+report_corners $out/timing_global.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
+puts "route: repair at global route done ([elapsed])"
+require_no_overflow $out/congestion_repair.rpt
+set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
+require {!$illegal} "check_placement: $message"
+estimate_parasitics -global_routing
+report_corners $out/timing_repair.rpt
+
+# Repair antennas where the technology has rules
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr antenna_layers
+    }
+}
+if {$antenna_layers > 0} {
+    repair_antennas -iterations 5
+    check_placement
+} else {
+    puts "route: no antenna rules in the technology LEF, antenna repair skipped"
+}
+
+set_routing_layers -signal $layers -clock $layers
+write_stage
+puts "route: global routing done ([elapsed])"
