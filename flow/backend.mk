@@ -5,9 +5,14 @@
 TREE_VT         := $(firstword $(VT_LIST))
 CTS_BUFFERS     := BUFx4_ASAP7_75t_$(TREE_VT) BUFx8_ASAP7_75t_$(TREE_VT) BUFx12_ASAP7_75t_$(TREE_VT)
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(TREE_VT)
+# Smaller leaf clusters took the flop arrival spread from 168 to 77 ps on the placed netlist
+CTS_CLUSTER_SIZE     := 16
+CTS_CLUSTER_DIAMETER := 40
 
 # Routing
-ROUTE_ADJUSTMENT := 0.25
+# Global-route derating: 0.25 on all layers overflowed 1,611 gcells over the fourth store column, 0.10 from M4 up left 125
+ROUTE_ADJUSTMENT_LOW  := 0.25
+ROUTE_ADJUSTMENT_HIGH := 0.10
 ROUTE_ITERATIONS := 50
 FILL_CELLS      := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -16,6 +21,7 @@ RCX_RULES       := $(PLATFORM)/rcx_patterns.rules
 KLAYOUT_TECH    := $(PLATFORM)/KLayout/asap7.lyt
 CELL_GDS        := $(foreach vt,$(VT_LIST) $(REPAIR_VT),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TYPICAL_LIBS    := $(subst _SS_,_TT_,$(SLOW_LIBS))
+REPAIR_TYPICAL_LIBS := $(subst _SS_,_TT_,$(REPAIR_SLOW_LIBS))
 VIEWS           := build/views
 
 # Clock targets at every corner, in ps
@@ -26,15 +32,15 @@ PORT_SKEW_LIMIT  := 30
 ECO_SPEF_DIR    ?=
 FINISH_FROM     ?= route
 
-export CTS_BUFFERS CTS_ROOT_BUFFER ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
-export TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR FINISH_FROM
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
+export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR FINISH_FROM
 
-.PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend fault-shell
+.PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final own-checks signoff fault-shell
 
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/cts/inputs.md5: $(PLACE_OUT) FORCE
-	$(call stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/common.tcl $(PLACE_OUT) $(SDC_FUNC),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/common.tcl $(PLACE_OUT) $(SDC_FUNC),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(CTS_OUT): $(BUILD)/cts/inputs.md5
 	STAGE_DIR=$(BUILD)/cts $(OPENROAD) $(SCRIPTS)/cts.tcl > $(BUILD)/logs/5_cts.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/5_cts.log | tail -20; exit 1; }
 	test -s $@
@@ -44,7 +50,7 @@ cts: $(CTS_OUT)
 # Global route, repair and antennas
 GROUTE_OUT := $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/groute/inputs.md5: $(CTS_OUT) FORCE
-	$(call stamp,groute,$(SCRIPTS)/groute.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT) $(ROUTE_ITERATIONS))
+	$(call stamp,groute,$(SCRIPTS)/groute.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_ITERATIONS))
 $(GROUTE_OUT): $(BUILD)/groute/inputs.md5
 	STAGE_DIR=$(BUILD)/groute $(OPENROAD) $(SCRIPTS)/groute.tcl > $(BUILD)/logs/6_groute.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/6_groute.log | tail -20; exit 1; }
 	test -s $@
@@ -110,6 +116,23 @@ scan-sim: $(FINAL_GDS)
 	tb/scan/run_scan.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.txt build/backend/scan
 
 check-backend: check-clocks check-vt scan-sim
+
+# Withdrawn memory shape in every final view
+withdrawn-final: $(FINAL_GDS)
+	$(CHECKS)/withdrawn_shape $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(FINAL_GDS)
+
+# Project checks beside sign-off: clocks, SLVT share, scan shift, withdrawn shape, four-state reset
+own-checks: check-clocks check-vt scan-sim withdrawn-final
+	tb/run_unit.sh
+
+# Every result from the committed files, then the sign-off verdict
+# The own checks run to the end even when one fails, and any failure fails the target after sign-off has run.
+signoff: $(FINAL_GDS) bumps views
+	@status=0; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=1; \
+	echo "signoff: own checks and sign-off run, status $$status"; \
+	exit $$status
 
 # Run a command with the flow's settings, for the fault tests
 fault-shell:

@@ -62,6 +62,8 @@ MAX_ROUTING_LAYER := M7
 # Placement
 PLACE_DENSITY     := 0.60
 PLACE_TIMING_DRIVEN := 0
+# Repair builds trees for wide nets above this fanout, where slew repair alone strings buffers in series
+MAX_FANOUT        := 24
 SETUP_MARGIN      := 0
 HOLD_MARGIN       := 10
 CLOCK_WIRE_LAYER  := M5

@@ -1,5 +1,5 @@
 # Shimmy-CSI sign-off configuration
-include = "signoff/shimmy_csi.limits.toml"
+include = ["signoff/shimmy_csi.limits.toml", "signoff/shimmy_csi.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -38,3 +38,14 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers during scan shift"
+
+# Coverage points no input reaches
+[[coverage.exclude]]
+module = "csi_quantizer"
+text = ["default: begin"]
+reason = "state holds one of the 23 codes S_IDLE to S_DRAIN, and no input leads to codes 23 to 31"
+
+[[coverage.exclude]]
+module = "csi_sequencer"
+text = ["else if (rpt_done & ((state == QUANTIZE) | (state == TAIL)))"]
+reason = "rpt_done comes at least one cycle after quant_done, so never in QUANTIZE, and in TAIL it raises finishing, which takes the first branch"

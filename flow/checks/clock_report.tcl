@@ -17,7 +17,7 @@ foreach file [list $::env(DB) $::env(SPEF)] {
 read_db $::env(DB)
 set corners {slow fast}
 set typical_found 1
-foreach lib $::env(TYPICAL_LIBS) {
+foreach lib [concat $::env(TYPICAL_LIBS) $::env(REPAIR_TYPICAL_LIBS)] {
     if {![file exists $lib]} {
         set typical_found 0
     }
@@ -27,7 +27,8 @@ if {$typical_found} {
 }
 define_corners {*}$corners
 foreach corner $corners {
-    set libs [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
+    set libs [dict get [dict create slow [concat $::env(SLOW_LIBS) $::env(REPAIR_SLOW_LIBS)] fast [concat $::env(FAST_LIBS) $::env(REPAIR_FAST_LIBS)] \
+        typical [concat $::env(TYPICAL_LIBS) $::env(REPAIR_TYPICAL_LIBS)]] $corner]
     foreach lib [concat $libs $::env(MACRO_LIBS)] {
         read_liberty -corner $corner $lib
     }

@@ -43,7 +43,8 @@ proc report_corners {file} {
 set memory_master [[ord::get_db] findMaster $::env(MACRO)]
 $memory_master setType CORE
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 $memory_master setType BLOCK
 puts "cts: tree built ([elapsed])"
 detailed_placement

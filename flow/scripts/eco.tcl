@@ -96,7 +96,8 @@ foreach net [$block getNets] {
 # Repair with the routed parasitics
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M3 $::env(ROUTE_ADJUSTMENT_LOW)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT_HIGH)
 remove_fillers
 global_route -start_incremental
 repair_design

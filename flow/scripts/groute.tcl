@@ -54,7 +54,13 @@ proc require_no_overflow {file} {
 # M8 and M9 carry the supply mesh and the pins only.
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $layers
-set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
+# Derate M2 and M3 more than the layers above, which carry the traffic across the memory columns
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M3 $::env(ROUTE_ADJUSTMENT_LOW)
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT_HIGH)
+
+# Read the constraints so that the router knows the clock nets
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
 
 # Route globally
 file delete $out/congestion.rpt $out/congestion_repair.rpt
@@ -66,7 +72,6 @@ require_no_overflow $out/congestion.rpt
 # Read the constraints once the wires are estimated
 # The port budgets take the register nearest the mean clock arrival, which is chosen as the SDC is read.
 estimate_parasitics -global_routing
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 # Free the test ports so that hold repair covers the scan shift paths too
 # Both ports are constant in every sign-off mode, so paths from them are false here and only clutter setup repair.

@@ -209,7 +209,13 @@ foreach port {test_mode scan_en} {
     set net [[$block findBTerm $port] getNet]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name ${port}_buffer
 }
+# Free the test ports while repairing, so that their nets to every scan flop and clock gate get a buffer tree
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 puts "place: repair_design done ([elapsed])"
 detailed_placement
 estimate_parasitics -placement

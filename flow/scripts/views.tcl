@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 # Read one corner's libraries only
 # With several corners loaded, a model takes the slow corner's clock-to-output at the fast corner too.
 proc read_corner {corner} {
-    set libs [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] $corner]
+    set libs [dict get [dict create slow [concat $::env(SLOW_LIBS) $::env(REPAIR_SLOW_LIBS)] fast [concat $::env(FAST_LIBS) $::env(REPAIR_FAST_LIBS)]] $corner]
     foreach lib [concat $libs $::env(MACRO_LIBS)] {
         read_liberty $lib
     }
