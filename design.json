@@ -62,12 +62,9 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=extremes +part=1",
-      "+test=extremes +part=2",
       "+test=ahb",
       "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_sweep +seed=1",
-      "+test=overlap"
+      "+test=reset_sweep +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

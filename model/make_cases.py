@@ -181,6 +181,56 @@ def run_specs(specs):
     return [generate(spec, number) for number, spec in enumerate(specs)]
 
 
+# Debug window words
+
+WINDOW_Z_LOW = 1
+WINDOW_Z_HIGH = 2
+WINDOW_SCRATCH = 3
+WINDOW_CUBE = 4
+
+
+def memory_after(generated):
+    # Replay the memory writes of each report in order, so a later report overwrites an earlier one
+    words = {}
+    for item in generated:
+        report = item.report
+        for address, word in model.z_store_image(report).items():
+            words[WINDOW_Z_LOW, address] = word & model.MASK128
+            words[WINDOW_Z_HIGH, address] = word >> 128
+        for address, word in model.scratch_image(report).items():
+            words[WINDOW_SCRATCH, address] = word
+        for (dq, address), word in model.cube_image(report).items():
+            words[WINDOW_CUBE + dq, address] = word
+    return words
+
+
+def window_reads(generated, selection):
+    # selection holds (memory, addresses, parts); each read is {memory, part, address, value}
+    words = memory_after(generated)
+    reads = []
+    for memory, addresses, parts in selection:
+        for address in addresses:
+            if (memory, address) not in words:
+                raise ValueError(f"memory {memory} word {address} is not written by the case")
+            for part in parts:
+                value = (words[memory, address] >> (32 * part)) & 0xFFFFFFFF
+                reads.append((memory, part, address, value))
+    return reads
+
+
+def beam_energy_words(words):
+    return (WINDOW_SCRATCH, range(words), range(4))
+
+
+def cube_words(dq, layer, bp, parts):
+    return (WINDOW_CUBE + dq, [(8 * layer + bp) * 16 + tau for tau in range(16)], parts)
+
+
+def z_words(layer, bp, t):
+    address = ((8 * layer + bp) * 8 + t) * 2
+    return [(WINDOW_Z_LOW, [address, address + 1], range(4)), (WINDOW_Z_HIGH, [address, address + 1], range(4))]
+
+
 # Cases
 
 def case_short():
@@ -340,9 +390,7 @@ def tie_gap(settings, ratio):
     return (metrics[first] - metrics[second]) / metrics[first]
 
 
-def case_near_tie():
-    settings = Settings(n4=2, rank=1, L=4, mv=2, q=2, k0=10)
-
+def tie_case(settings):
     # Scan the second path amplitude coarsely, then finely around the best
     coarse = [0.8 + 0.04 * step for step in range(11)]
     ratio = min(coarse, key=lambda value: tie_gap(settings, value))
@@ -363,6 +411,57 @@ def case_near_tie():
     return generated, failures
 
 
+def case_near_tie():
+    return tie_case(Settings(n4=2, rank=1, L=4, mv=2, q=2, k0=10))
+
+
+def case_near_tie_short():
+    return tie_case(Settings(n4=1, rank=1, L=4, mv=2, q=1, k0=10))
+
+
+def case_window():
+    settings = Settings(n4=1, rank=2, L=4, layout=1, mv=4, q=1, k0=20)
+    rng = np.random.default_rng(1101)
+    paths = [Path(14, 5, 3, 0, phase_gain(rng, 1.0), 0.5j, 0.8),
+             Path(22, 1, 9, 0, phase_gain(rng, 0.5), -0.6, -1.9),
+             Path(7.5, 3, 12.4, 0, phase_gain(rng, 0.3), 0.4, 2.5)]
+    generated = run_specs([ReportSpec(settings, paths, 1111)])
+    report = generated[0].report
+    failures = []
+
+    # A group with q1 of 2 or 3 puts odd multiples of 4 into the slot phases of the (8, 2) layout
+    if report.group % 4 not in (2, 3):
+        failures.append(f"group {report.group} has q1 {report.group % 4}, not 2 or 3")
+    return generated, failures
+
+
+def case_clipped():
+    settings = Settings(n4=2, rank=2, L=4, mv=4, q=2, k0=31)
+    rng = np.random.default_rng(1200)
+
+    # Heavier weights push zq past full scale. The odd delay turns the twiddles off the axes,
+    # so corner-clipped zq adds up past full scale in cq as well.
+    paths = [Path(5, 10, 3, 0, 1.0, 0.9, 0.0),
+             Path(12, 3, 4, 1, phase_gain(rng, 0.3), 0.5, 0.0),
+             Path(9, 6, 11, 0, phase_gain(rng, 0.2), 0.7j, 0.0)]
+    spec = ReportSpec(settings, paths, 1210, peak=4.0 * FULL_SCALE, noise=0.0, weight_magnitude=14000.0)
+    generated = run_specs([spec])
+    report = generated[0].report
+    failures = []
+    if not (report.yq_saturated and report.zq_saturated and report.cq_saturated):
+        failures.append("yq, zq or cq does not saturate")
+    components = [part for value in report.zq.values() for part in value]
+    print(f"    zq components at -32768: {components.count(-32768)}, at 32767: {components.count(32767)}")
+    if -32768 not in components or 32767 not in components:
+        failures.append("zq does not saturate in both directions")
+    for h, layer in enumerate(report.layers):
+        nonzero = sum(1 for a in layer.measures if a)
+        print(f"    layer {h}: n {len(layer.measures)}, nonzero {nonzero}, kept {len(layer.kept)}")
+        if len(layer.measures) != 64 or len(layer.kept) != 31 or nonzero <= 32:
+            failures.append(f"layer {h} does not select 31 of more than 32 nonzero coefficients")
+    return generated, failures
+
+
 CASES = {
     "short": case_short,
     "workload": case_workload,
@@ -373,6 +472,18 @@ CASES = {
     "zeros": case_zeros,
     "saturate": case_saturate,
     "near_tie": case_near_tie,
+    "near_tie_short": case_near_tie_short,
+    "window": case_window,
+    "clipped": case_clipped,
+}
+
+# Words that the bench reads through the debug window after the whole case. The RTL writes
+# the pair energies to scratch word 32 + 2 tau + dq, over the beam energies of s = 128 and up,
+# where the microarchitecture map has 64 + 2 tau + dq, so only scratch words 0 to 31 are read.
+WINDOWS = {
+    # Only the N4 = 8 report writes cube bins 4 to 7, so the later reports leave them
+    "workload": [cube_words(1, 0, 0, range(4))],
+    "window": [beam_energy_words(32), cube_words(0, 0, 0, [0]), cube_words(0, 1, 0, [0])] + z_words(0, 0, 0),
 }
 
 
@@ -385,7 +496,7 @@ def write_hex(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(name, generated):
+def write_case(name, generated, window):
     folder = os.path.join(model.CASES_DIR, name)
     os.makedirs(folder, exist_ok=True)
     manifest = [f"{len(generated):08x}"]
@@ -405,6 +516,9 @@ def write_case(name, generated):
     write_hex(os.path.join(folder, "chest.hex"), chest)
     write_hex(os.path.join(folder, "wt.hex"), weights)
     write_hex(os.path.join(folder, "rpt.hex"), reports)
+    if window:
+        write_hex(os.path.join(folder, "window.hex"),
+                  [f"{memory:x}{part:x}{address:02x}{value:08x}" for memory, part, address, value in window])
     return folder
 
 
@@ -445,7 +559,10 @@ def main():
             continue
 
         # Read the files back through the model to check the format
-        folder = write_case(name, generated)
+        window = window_reads(generated, WINDOWS.get(name, []))
+        if window:
+            print(f"    {len(window)} debug window reads")
+        folder = write_case(name, generated, window)
         mismatches = model.check_case(folder)
         if mismatches:
             failed.append(name)

@@ -264,6 +264,64 @@ def test_single_path_layout82():
     assert report.bins == [3] and report.delays == [12], (report.bins, report.delays)
 
 
+def image_report(settings, base):
+    # Fill every value with a code of its place, so that a word shows where it came from
+    report = model.Report()
+    report.settings = settings
+    report.energies = [base + s for s in range(256)]
+    report.pair_energy = [[base + 16 * tau + d for d in range(settings.n4)] for tau in range(16)]
+    report.zq = {}
+    report.cq = {}
+    for h in range(settings.rank):
+        for bp in range(2 * settings.L):
+            for t in range(settings.n4):
+                for f in range(16):
+                    report.zq[h, bp, t, f] = (base + f, h * 100 + bp * 10 + t)
+            for tau in range(16):
+                for d in range(settings.n4):
+                    report.cq[h, bp, tau, d] = (base + tau, h * 100 + bp * 10 + d)
+    return report
+
+
+def test_memory_images():
+    settings = Settings(n4=8, rank=2, L=4, mv=1, q=1, k0=1)
+    report = image_report(settings, 1000)
+    scratch = model.scratch_image(report)
+    assert (scratch[37] >> 64) & 0xFFFFFFFF == 1000 + 4 * 37 + 2
+    assert (scratch[64 + 2 * 9 + 1] >> 96) & 0xFFFFFFFF == 1000 + 16 * 9 + 7
+    z = model.z_store_image(report)
+    word = z[((8 * 1 + 5) * 8 + 6) * 2 + 1]
+    assert model.unpack_complex(word >> (32 * 3)) == (1000 + 11, 156), model.unpack_complex(word >> 96)
+    cube = model.cube_image(report)
+    word = cube[1, (8 * 1 + 2) * 16 + 13]
+    assert model.unpack_complex(word >> 64) == (1000 + 13, 126), model.unpack_complex(word >> 64)
+
+    # Bins past N4 leave their slots zero
+    small = model.cube_image(image_report(Settings(n4=2, rank=1, L=2, mv=1, q=1, k0=1), 0))
+    assert set(dq for dq, _ in small) == {0} and all(word >> 64 == 0 for word in small.values())
+
+
+def test_window_reads():
+    import make_cases
+
+    first = make_cases.Generated(None, image_report(Settings(n4=8, rank=2, L=4, mv=1, q=1, k0=1), 1000),
+                                 [], [], 0, 0)
+    second = make_cases.Generated(None, image_report(Settings(n4=1, rank=1, L=2, mv=1, q=1, k0=1), 2000),
+                                  [], [], 0, 0)
+    reads = make_cases.window_reads([first, second], [make_cases.beam_energy_words(1),
+                                                      make_cases.cube_words(1, 0, 0, [0])])
+
+    # The later report owns the scratch words, and cube bins 4 to 7 stay with the N4 = 8 report
+    assert reads[:4] == [(3, part, 0, 2000 + part) for part in range(4)], reads[:4]
+    assert reads[4] == (5, 0, 0, 1000 | (4 << 16)), reads[4]
+    try:
+        make_cases.window_reads([second], [make_cases.cube_words(1, 0, 0, [0])])
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a word that no report writes was accepted")
+
+
 TESTS = [
     test_twiddle_table,
     test_amplitude_table,
@@ -280,6 +338,8 @@ TESTS = [
     test_settings_cfg,
     test_single_path_layout44,
     test_single_path_layout82,
+    test_memory_images,
+    test_window_reads,
 ]
 
 

@@ -35,6 +35,7 @@ module shimmy_csi_tb;
   localparam int MANIFEST_DEPTH = 1025;
   localparam int MAX_REPORTS    = 256;
   localparam int MAX_SERIALS    = 256;
+  localparam int WINDOW_DEPTH   = 1024;
 
   // Ports
   logic         clk = 1'b0;
@@ -171,6 +172,8 @@ module shimmy_csi_tb;
   int           wt_count [0:MAX_REPORTS-1];
   int           rpt_base [0:MAX_REPORTS-1];
   int           rpt_count [0:MAX_REPORTS-1];
+  logic [47:0]  window_mem [0:WINDOW_DEPTH-1];
+  int           window_count = 0;
 
   // Report bookkeeping, by serial number of the played report
   logic [64:0]  expect_word [$];
@@ -192,6 +195,7 @@ module shimmy_csi_tb;
   longint       chest_accept_cycle = 0;
   bit           stop_traffic = 1'b0;
   int           overlaps = 0;
+  int           weight_delay = 0;
 
   // Software view of CTRL
   bit           run_set = 1'b0;
@@ -207,10 +211,9 @@ module shimmy_csi_tb;
   int           fabric_reset_edges = 0;
   int           fabric_release_edges = 100;
 
-  // Report ready modes: 0 always high, 1 random, 2 held low
+  // Report ready modes: 0 always high, 1 each word held for a random time, 2 held low
   int           ready_mode = 0;
-  int           ready_pct = 100;
-  int           stall_left = 0;
+  int           hold_left = -1;
 
   // Clocks
   initial begin
@@ -364,6 +367,33 @@ module shimmy_csi_tb;
              longint'($realtime), name, case_reports, chest_total, wt_total, rpt_total);
   endtask
 
+  // Load the debug window reads of the loaded case, {memory, part, address, value} a line
+  task automatic load_window();
+    for (int i = 0; i < WINDOW_DEPTH; i++)
+      window_mem[i] = '1;
+    $readmemh({case_root, "/", case_name, "/window.hex"}, window_mem);
+    window_count = 0;
+    while (window_count < WINDOW_DEPTH && window_mem[window_count] != '1)
+      window_count++;
+    if (window_count == 0)
+      fail($sformatf("case %s has no debug window reads", case_name));
+  endtask
+
+  // Read memory words left by the case's reports through the debug window
+  task automatic check_window();
+    logic [31:0] data;
+    logic [47:0] entry;
+    load_window();
+    set_phase($sformatf("debug window after case %s, %0d reads", case_name, window_count));
+    for (int i = 0; i < window_count; i++) begin
+      entry = window_mem[i];
+      dbg_read(int'(entry[46:44]), int'(entry[39:32]), int'(entry[41:40]), OKAY, data);
+      if (data != entry[31:0])
+        fail($sformatf("debug read of memory %0d word %0d part %0d: %08h, expected %08h",
+                       entry[46:44], entry[39:32], entry[41:40], data, entry[31:0]));
+    end
+  endtask
+
   // Queue the expected words of case reports, with the bench's own sequence count in each header
   task automatic expect_reports(input int first, input int count);
     logic [64:0] word;
@@ -449,13 +479,16 @@ module shimmy_csi_tb;
       rpt_ready_next = 1'b1;
     end else if (ready_mode == 2) begin
       rpt_ready_next = 1'b0;
-    end else if (stall_left > 0) begin
-      stall_left = stall_left - 1;
-      rpt_ready_next = 1'b0;
     end else begin
-      if (rand_below(400) == 0)
-        stall_left = 50 + rand_below(250);
-      rpt_ready_next = rand_below(100) < ready_pct;
+      // Take each word 200 to 500 cycles after it appears. Long holds stop the quantizer
+      // with a field waiting at a layer start and at the end of the report.
+      if (!rpt_valid || rpt_ready)
+        hold_left = -1;
+      else if (hold_left < 0)
+        hold_left = 200 + rand_below(300);
+      else if (hold_left > 0)
+        hold_left = hold_left - 1;
+      rpt_ready_next = rpt_valid && !rpt_ready && hold_left == 0;
     end
   end
 
@@ -752,6 +785,13 @@ module shimmy_csi_tb;
     bit taken;
     @(posedge clk);
     for (int r = first; r < first + count; r++) begin
+
+      // Hold the set back past the energy phase when asked, so the engine must wait for it
+      if (weight_delay > 0) begin
+        while (!last_done[r] && !stop_traffic)
+          @(posedge clk);
+        repeat (weight_delay * int'(report_cfg[r][3:0])) @(posedge clk);
+      end
       for (int w = 0; w < wt_count[r]; w++) begin
         gap(gap_percent);
         offer_weight(wt_mem[wt_base[r] + w][128:0], taken);
@@ -867,23 +907,52 @@ module shimmy_csi_tb;
     end
     $display("FIGURE report_cycles_per_instance %0d", worst);
     $display("FIGURE lanes %0d", lanes);
+    check_window();
   endtask
 
+  // Report 1 of the short case is rank 2 with eight of eight coefficients kept, so the word
+  // that fills during each layer comes one field before the layer's last
   task automatic test_backpressure();
+    load_case("short");
+    set_phase("report 1 with gaps and every word held");
     ready_mode = 1;
-    ready_pct = 60;
-    play_case((seed % 2 == 1) ? "short" : "zeros", 30, 30);
-    check_reports_count("after the reports");
+    clear_marks();
+    play(1, 1, 30, 30);
+    check_reports_count("after the report");
+  endtask
+
+  // Check that a report waits in STATUS for a weight set that is held back
+  task automatic watch_weights_late();
+    logic [31:0] status;
+    while (!last_done[0] && !stop_traffic)
+      @(posedge clk);
+    repeat (2000) @(posedge clk);
+    reg_read(ADDR_STATUS, OKAY, status);
+    if (!status[0] || status[1])
+      fail($sformatf("STATUS %08h while the report waits for its weights", status));
   endtask
 
   task automatic test_extremes();
+    longint held;
     if (part != 2) begin
-      play_case("layout82", 0, 0);
-      play_case("basis_mv4q1", 0, 0);
-      play_case("basis_mv1q2", 0, 0);
-      play_case("k0_32", 0, 0);
+      load_case("basis_mv4q1");
+      set_phase("case basis_mv4q1, weights after the energy phase");
+      weight_delay = 23000;
+      held = weight_delay * longint'(report_cfg[0][3:0]);
+      clear_marks();
+      fork
+        play(0, case_reports, 0, 0);
+        watch_weights_late();
+      join
+      weight_delay = 0;
+      if (done_cycle[serial_of[0]] - last_cycle[serial_of[0]] < held)
+        fail("the report ended before its held-back weight set was offered");
+      play_case("clipped", 0, 0);
     end
     if (part != 1) begin
+      play_case("layout82", 0, 0);
+      play_case("basis_mv1q2", 0, 0);
+      play_case("k0_32", 0, 0);
       play_case("zeros", 0, 0);
       play_case("saturate", 0, 0);
       play_case("near_tie", 0, 0);
@@ -912,6 +981,147 @@ module shimmy_csi_tb;
       if (!taken)
         fail("weight word not accepted");
     end
+  endtask
+
+  // Start a report with a lone last word, which the next core reset drops
+  task automatic offer_lone_last(output longint accepted);
+    bit taken;
+    offer_chest({12'h800, chest_mem[chest_base[0]][255:0]}, taken);
+    if (!taken)
+      fail("lone last word not accepted");
+    accepted = chest_accept_cycle;
+  endtask
+
+  task automatic restart_core();
+    core_reset_pulse(45.0);
+    stop_traffic = 1'b0;
+    reg_write(ADDR_CTRL, 32'h1, OKAY);
+    while (!chest_ready || !wt_ready)
+      @(posedge clk);
+  endtask
+
+  // A debug read of weight word 2 held up by a weight stream, with a last word accepted
+  // a given number of cycles after the stream's final word (negative: before it)
+  task automatic debug_read_race(input int offset, output int resp, output logic [31:0] data,
+                                 output logic [31:0] expected, output longint measured);
+    logic [127:0] stream [0:255];
+    longint       accepted;
+    int           word_part;
+    int           words;
+
+    words = 40;
+    word_part = rand_below(4);
+    for (int w = 0; w < words; w++)
+      stream[w] = {rand32(), rand32(), rand32(), rand32()};
+    expected = stream[2][32 * word_part +: 32];
+    reg_write(ADDR_DBG_ADDR, {18'd0, 2'(word_part), 1'b0, 3'd0, 8'd2}, OKAY);
+    fork
+      send_weight_set(stream, 0, words, 1'b0);
+      begin
+        repeat (4) @(posedge clk);
+        ahb_access(1'b0, ADDR_DBG_DATA, 32'h0, 3'd2, TRANS_NONSEQ, data, resp);
+      end
+      begin
+        repeat (words + offset) @(posedge clk);
+        offer_lone_last(accepted);
+      end
+    join
+    measured = accepted - wt_accept_cycle;
+  endtask
+
+  // A STATUS read right after an ID read, with a last word accepted a given number of cycles
+  // after the address phase is driven. A stale answer would carry the ID value.
+  task automatic status_read_race(input int delay, output int resp, output logic [31:0] data);
+    logic [31:0] unused;
+    longint      accepted;
+    int          issued;
+    reg_read(ADDR_ID, OKAY, unused);
+    issued = ahb_issued;
+    fork
+      ahb_access(1'b0, ADDR_STATUS, 32'h0, 3'd2, TRANS_NONSEQ, data, resp);
+      begin
+        while (ahb_issued == issued)
+          @(posedge clk);
+        repeat (delay) @(posedge clk);
+        offer_lone_last(accepted);
+      end
+    join
+  endtask
+
+  // A debug read held up by a weight stream may be served in a one-cycle gap of the stream
+  task automatic debug_read_in_gap();
+    logic [127:0] stream [0:255];
+    logic [31:0]  data;
+    int           resp;
+
+    set_phase("debug read during a weight stream with one gap");
+    for (int w = 0; w < 80; w++)
+      stream[w] = {rand32(), rand32(), rand32(), rand32()};
+    reg_write(ADDR_DBG_ADDR, {18'd0, 2'd1, 1'b0, 3'd0, 8'd2}, OKAY);
+    fork
+      begin
+        send_weight_set(stream, 0, 40, 1'b0);
+        send_weight_set(stream, 40, 40, 1'b0);
+      end
+      begin
+        repeat (4) @(posedge clk);
+        ahb_access(1'b0, ADDR_DBG_DATA, 32'h0, 3'd2, TRANS_NONSEQ, data, resp);
+      end
+    join
+    if (resp != OKAY || data != stream[2][63:32])
+      fail($sformatf("debug read during a weight stream ended %s with %08h, expected %08h", resp_name(resp), data,
+                     stream[2][63:32]));
+  endtask
+
+  task automatic last_word_races();
+    logic [127:0] stream [0:255];
+    logic [31:0]  data;
+    logic [31:0]  expected;
+    longint       measured;
+    int           resp;
+    bit           okay_seen;
+
+    restart_core();
+    debug_read_in_gap();
+    restart_core();
+
+    set_phase("debug reads cut by a last word");
+    okay_seen = 1'b0;
+    for (int offset = -3; offset <= 12; offset++) begin
+      debug_read_race(offset, resp, data, expected, measured);
+      $display("[%0d ns] last word %0d cycles after the weight stream: debug read %s", longint'($realtime),
+               measured, resp_name(resp));
+      if (resp == ABANDONED)
+        fail("debug read abandoned");
+      if (resp == OKAY && data != expected)
+        fail($sformatf("debug read ended OKAY with %08h, expected %08h", data, expected));
+      if (measured <= 0 && resp != ERROR)
+        fail($sformatf("debug read still waiting on the weight stream ended %s when a last word was accepted",
+                       resp_name(resp)));
+      if (okay_seen && resp == ERROR)
+        fail("debug read ended ERROR with a later last word than one that ended OKAY");
+      okay_seen = okay_seen || resp == OKAY;
+      restart_core();
+    end
+    if (!okay_seen)
+      fail("no debug read was answered before its last word");
+
+    // After the core resets REPORTS is 0 and no weight set is held, so only BUSY may be set
+    set_phase("register reads around a last word");
+    for (int delay = 0; delay < 16; delay++) begin
+      status_read_race(delay, resp, data);
+      if (resp != OKAY || (data & 32'hFFFFFFFE) != 0)
+        fail($sformatf("STATUS read %0d cycles before a last word ended %s with %08h", delay, resp_name(resp), data));
+      restart_core();
+    end
+
+    // Check that the dropped reads leave nothing behind
+    for (int w = 0; w < 8; w++)
+      stream[w] = {rand32(), rand32(), rand32(), rand32()};
+    send_weight_set(stream, 0, 8, 1'b0);
+    dbg_read(0, 1, 3, OKAY, data);
+    if (data != stream[1][127:96])
+      fail($sformatf("debug read after the races: %08h, expected %08h", data, stream[1][127:96]));
   endtask
 
   task automatic test_ahb();
@@ -1126,7 +1336,7 @@ module shimmy_csi_tb;
     set_phase("report with the debug window busy");
     core_reset_pulse(45.0);
     stop_traffic = 1'b0;
-    load_case("short");
+    load_case("window");
     reg_write(ADDR_CTRL, 32'h1, OKAY);
     clear_marks();
     fork
@@ -1173,6 +1383,9 @@ module shimmy_csi_tb;
     dbg_read(0, 5, 0, OKAY, data);
     if (data != wt_mem[wt_base[0] + 5][31:0])
       fail($sformatf("debug read of the report's weight 5: %08h, expected %08h", data, wt_mem[wt_base[0] + 5][31:0]));
+
+    check_window();
+    last_word_races();
   endtask
 
   // Hold the core in reset across one read and one write, then release and probe the first hclk cycle
@@ -1209,9 +1422,30 @@ module shimmy_csi_tb;
     ready_mode = 0;
   endtask
 
+  // In scan mode the reset pin reaches the registers without its synchronizer
+  task automatic scan_mode_reset();
+    set_phase("core reset with test_mode high");
+    while (!chest_ready || !wt_ready)
+      @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    assert_core_reset();
+    repeat (2) @(posedge clk);
+    if (chest_ready || wt_ready)
+      fail("chest_ready or wt_ready high two clk edges into a core reset with test_mode high");
+    #40.0;
+    release_core_reset();
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+    check_reset_values("after the core reset with test_mode high");
+    stop_traffic = 1'b0;
+  endtask
+
   task automatic test_reset_core();
     int taken_before;
-    load_case("short");
+    load_case("zeros");
 
     // Reset during chest ingest
     set_phase("report 0, reset during chest ingest");
@@ -1266,6 +1500,7 @@ module shimmy_csi_tb;
     set_phase("full report after the core resets");
     play(0, 1, 0, 0);
     check_reports_count("after the core resets");
+    scan_mode_reset();
   endtask
 
   // Probe an access whose address phase lies a given number of hclk cycles after hresetn rises
@@ -1317,7 +1552,7 @@ module shimmy_csi_tb;
     int           resp;
     int           issued;
 
-    load_case("short");
+    load_case("near_tie_short");
     arm_watchdog(200000);
     reg_write(ADDR_CTRL, 32'h3, OKAY);
 
@@ -1464,10 +1699,9 @@ module shimmy_csi_tb;
       end
     end
     stop_traffic = 1'b0;
-    load_case("short");
-    set_phase("report after the reset sweep");
-    play(0, 1, 0, 0);
-    check_reports_count("after the reset sweep");
+
+    // Go on with the fabric resets, whose report also shows the engine whole after the sweep
+    test_reset_fabric();
   endtask
 
   // Each report whose last word is accepted while the report before is running must show PENDING
