@@ -65,7 +65,7 @@ PLACE_TIMING_DRIVEN := 0
 # Repair builds trees for wide nets above this fanout, where slew repair alone strings buffers in series
 MAX_FANOUT        := 24
 SETUP_MARGIN      := 0
-HOLD_MARGIN       := 10
+HOLD_MARGIN       := 20
 CLOCK_WIRE_LAYER  := M5
 
 # Scan

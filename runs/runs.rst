@@ -82,6 +82,43 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 119,530 placed
      - 88,626 core
 
+   * - place-4 (from synth-3 netlist, fanout limit off)
+     - placement, repair_design and repair_timing
+     - -117.6
+     - -151.4
+     - -13.1 (before the tree)
+     - not routed
+     - not routed
+     - 119,930 synthesized, 5,041 buffers removed
+     - 49,637 cells and macros
+   * - place-5 (fanout limit 24, test ports free while repairing)
+     - placement with repair
+     - -62.3
+     - -57.5
+     - not timed
+     - not routed
+     - not routed
+     - 119,930 synthesized
+     - 49,206 cells and macros
+   * - cts-5 (clusters of 16 within 40 um)
+     - clock tree, setup and hold repair
+     - -206.5 (clock-gate enables)
+     - -146.8
+     - +14.4 slow, +9.9 fast
+     - not routed
+     - not routed
+     - 8,058 hold buffers added
+     - 49,953 cells and macros
+   * - groute-5 (upper layers derated 0.10)
+     - global route
+     - see the record
+     - see the record
+     - see the record
+     - 0 gcells
+     - not routed
+     - as cts-5
+     - as cts-5
+
 Run records
 -----------
 

@@ -9,11 +9,6 @@ proc elapsed {} {
 
 read_stage place
 read_sdc $::env(SDC_FUNC)
-# Free the test ports so that hold repair covers the scan shift paths too
-# Both ports are constant in every sign-off mode, so paths from them are false here and only clutter setup repair.
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports {test_mode scan_en}]
 
 source $::env(RC_TCL)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -74,14 +69,11 @@ puts "cts: [exec head -1 $out/memory_clocks.rpt]"
 # The SDC is read again so that the port budgets follow the mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 report_corners $out/timing_tree.rpt
 
 # Repair setup and hold at both corners
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+repair_setup_then_hold 100
 puts "cts: repair_timing done ([elapsed])"
 
 # Legalize

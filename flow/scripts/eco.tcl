@@ -37,11 +37,6 @@ if {$spef_dir ne ""} {
 # The port budgets take the register nearest the mean clock arrival, which is chosen as the SDC is read.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-# Free the test ports so that hold repair covers the scan shift paths too
-# Both ports are constant in every sign-off mode, so paths from them are false here and only clutter setup repair.
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports {test_mode scan_en}]
 
 # Count what fails at each corner
 proc failing {label} {
@@ -101,7 +96,7 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_AD
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+repair_setup_then_hold 100
 puts "eco: repair done ([elapsed])"
 
 # Legalize only new and resized cells

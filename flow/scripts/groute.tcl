@@ -73,19 +73,14 @@ require_no_overflow $out/congestion.rpt
 # The port budgets take the register nearest the mean clock arrival, which is chosen as the SDC is read.
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
-# Free the test ports so that hold repair covers the scan shift paths too
-# Both ports are constant in every sign-off mode, so paths from them are false here and only clutter setup repair.
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports {test_mode scan_en}]
 
 # Repair with global route parasitics
-# Only the worst setup path is repaired here, as the tree stage repaired them all and the ECO round works from
-# extracted parasitics. Hold is repaired at every endpoint.
+# Only slew, capacitance and the worst setup path are repaired here. Hold was repaired with margin after the tree,
+# and endpoint-by-endpoint hold repair with a full delay update per buffer took over 30 minutes at this size.
 report_corners $out/timing_global.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) -repair_tns 0
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
 puts "route: repair at global route done ([elapsed])"
