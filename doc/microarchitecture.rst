@@ -175,6 +175,14 @@ lowest entry falls out when 32 are held and the candidate ranks above it. ``clea
 empties the list. ``rd_*`` show entry ``rd_pos`` combinationally; ``rd_valid`` is
 low past the last entry.
 
+In the engine every input of the list comes straight from a sequencer flip-flop, and
+every user registers ``rd_energy`` and ``rd_index`` before it uses them, so the read
+multiplexer is the only logic between two registers. The sequencer's own accesses
+therefore reach the list a cycle after it issues them, and each of its reads is used
+two cycles after issue. The quantizer's accesses are registered from its early
+outputs (see ``csi_quantizer``), so they reach the list in the same cycle as they
+would from the quantizer's own registers.
+
 ``csi_combiner``
 ~~~~~~~~~~~~~~~~
 
@@ -189,7 +197,11 @@ to macros 1 and 2. Its two complex multiply-accumulators serve layers 0 and 1.
 delays, sequence number) held until ``done``; a cube read port ``q_cc_en,
 q_cc_addr[7:0]`` with ``cc_rdata`` one cycle later; the search port ``q_clear,
 q_in_valid, q_in_energy, q_in_index, q_rd_pos`` with the search outputs; and the field
-port to the packer.
+port to the packer. The early outputs ``q_clear_next``, ``q_in_valid_next`` and
+``q_rd_pos_next`` give the values that ``q_clear``, ``q_in_valid`` and ``q_rd_pos``
+take in the next cycle, and ``q_in_energy`` and ``q_in_index`` already hold their
+values in the cycle before ``q_in_valid``. A list entry read at ``q_rd_pos`` is
+registered and used in the following cycle.
 
 ``csi_packer``
 ~~~~~~~~~~~~~~

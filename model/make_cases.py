@@ -477,13 +477,11 @@ CASES = {
     "clipped": case_clipped,
 }
 
-# Words that the bench reads through the debug window after the whole case. The RTL writes
-# the pair energies to scratch word 32 + 2 tau + dq, over the beam energies of s = 128 and up,
-# where the microarchitecture map has 64 + 2 tau + dq, so only scratch words 0 to 31 are read.
+# Words that the bench reads through the debug window after the whole case
 WINDOWS = {
     # Only the N4 = 8 report writes cube bins 4 to 7, so the later reports leave them
     "workload": [cube_words(1, 0, 0, range(4))],
-    "window": [beam_energy_words(32), cube_words(0, 0, 0, [0]), cube_words(0, 1, 0, [0])] + z_words(0, 0, 0),
+    "window": [beam_energy_words(64), cube_words(0, 0, 0, [0]), cube_words(0, 1, 0, [0])] + z_words(0, 0, 0),
 }
 
 

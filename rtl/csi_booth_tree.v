@@ -5,6 +5,7 @@ module csi_booth_tree #(
     parameter MULTIPLIER_WIDTH = 10,
     parameter WIDTH            = 33,
     parameter SPLIT            = 6,
+    parameter INPUT_REGISTER   = 0,
     parameter [PRODUCTS-1:0] NEGATE = {PRODUCTS{1'b0}}
 ) (
     input                                  clk,
@@ -78,16 +79,47 @@ module csi_booth_tree #(
     // an all-ones row plus its negation bit is zero.
     generate
         for (product = 0; product < PRODUCTS; product = product + 1) begin : products
-            wire [15:0]               operand = multiplicand[16*product +: 16];
             wire [MULTIPLIER_WIDTH:0] recode = {multiplier[MULTIPLIER_WIDTH*product +: MULTIPLIER_WIDTH], 1'b0};
-            wire [16:0]               times_one = {operand[15], operand};
-            wire [16:0]               times_two = {operand, 1'b0};
+            wire [3*DIGITS-1:0]       code_in;
+            wire [3*DIGITS-1:0]       code;
+            wire [15:0]               operand;
+
+            // Recode each digit into one, two and minus
+            for (digit = 0; digit < DIGITS; digit = digit + 1) begin : recoders
+                wire [2:0] triplet = recode[2*digit +: 3];
+
+                assign code_in[3*digit] = triplet[1] ^ triplet[0];
+                assign code_in[3*digit+1] = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
+                assign code_in[3*digit+2] = triplet[2] ^ NEGATE[product];
+            end
+
+            // Register the multiplicand and the recoded digits when asked. The
+            // digits are registered rather than the multiplier, because mapping
+            // would otherwise copy the recoder into every partial-product bit and
+            // load each multiplier bit many times over.
+            if (INPUT_REGISTER) begin : registered
+                reg [15:0]         operand_1;
+                reg [3*DIGITS-1:0] code_1;
+
+                always @(posedge clk) begin
+                    operand_1 <= multiplicand[16*product +: 16];
+                    code_1 <= code_in;
+                end
+
+                assign operand = operand_1;
+                assign code = code_1;
+            end else begin : direct
+                assign operand = multiplicand[16*product +: 16];
+                assign code = code_in;
+            end
+
+            wire [16:0] times_one = {operand[15], operand};
+            wire [16:0] times_two = {operand, 1'b0};
 
             for (digit = 0; digit < DIGITS; digit = digit + 1) begin : digits
-                wire [2:0]       triplet = recode[2*digit +: 3];
-                wire             one = triplet[1] ^ triplet[0];
-                wire             two = (triplet[2] & ~triplet[1] & ~triplet[0]) | (~triplet[2] & triplet[1] & triplet[0]);
-                wire             minus = triplet[2] ^ NEGATE[product];
+                wire             one = code[3*digit];
+                wire             two = code[3*digit+1];
+                wire             minus = code[3*digit+2];
                 wire [16:0]      selected = ({17{one}} & times_one) | ({17{two}} & times_two);
                 wire [16:0]      partial = selected ^ {17{minus}};
                 wire [WIDTH-1:0] aligned = {{(WIDTH-17){1'b0}}, ~partial[16], partial[15:0]} << (2 * digit);

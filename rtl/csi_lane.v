@@ -77,15 +77,14 @@ module csi_lane (
         end
     endfunction
 
-    // Register the operands
-    reg         word_valid_1;
-    reg [255:0] data_1;
-    reg [47:0]  phase_1;
-    reg         y_first_1;
-    reg         y_last_1;
-    reg         e_first_1;
-    reg         e_last_1;
-    reg         shift_1;
+    // Register the word's flags. The data and the recoded twiddles are
+    // registered inside the trees.
+    reg word_valid_1;
+    reg y_first_1;
+    reg y_last_1;
+    reg e_first_1;
+    reg e_last_1;
+    reg shift_1;
 
     always @(posedge clk) begin
         if (rst)
@@ -95,8 +94,6 @@ module csi_lane (
     end
 
     always @(posedge clk) begin
-        data_1 <= op_data;
-        phase_1 <= op_phase;
         y_first_1 <= op_y_first;
         y_last_1 <= op_y_last;
         e_first_1 <= op_e_first;
@@ -114,10 +111,10 @@ module csi_lane (
 
     generate
         for (slot = 0; slot < 8; slot = slot + 1) begin : slots
-            wire [5:0]  phase = phase_1[6*slot +: 6];
+            wire [5:0]  phase = op_phase[6*slot +: 6];
             wire [4:0]  sine_index = phase[4:0] + 5'd24;
-            wire [15:0] sample_real = data_1[32*slot +: 16];
-            wire [15:0] sample_imag = data_1[32*slot+16 +: 16];
+            wire [15:0] sample_real = op_data[32*slot +: 16];
+            wire [15:0] sample_imag = op_data[32*slot+16 +: 16];
             wire [9:0]  cosine = phase[5] ? 10'd0 : twiddle(phase[4:0]);
             wire [9:0]  sine = phase[5] ? 10'd0 : twiddle(sine_index);
 
@@ -142,7 +139,8 @@ module csi_lane (
         .PRODUCTS         (16),
         .MULTIPLIER_WIDTH (10),
         .WIDTH            (33),
-        .SPLIT            (4)
+        .SPLIT            (3),
+        .INPUT_REGISTER   (1)
     ) u_real_tree (
         .clk          (clk),
         .multiplicand (real_multiplicand),
@@ -155,7 +153,8 @@ module csi_lane (
         .PRODUCTS         (16),
         .MULTIPLIER_WIDTH (10),
         .WIDTH            (33),
-        .SPLIT            (4),
+        .SPLIT            (3),
+        .INPUT_REGISTER   (1),
         .NEGATE           (16'haaaa)
     ) u_imag_tree (
         .clk          (clk),
@@ -198,7 +197,6 @@ module csi_lane (
         energy_start_2 <= y_first_1 ? e_first_1 : group_energy_start;
     end
 
-    reg        word_valid_3;
     reg        y_done_3;
     reg        energy_done_3;
     reg        y_first_3;
@@ -211,31 +209,42 @@ module csi_lane (
 
     always @(posedge clk) begin
         if (rst) begin
-            word_valid_3 <= 1'b0;
             y_done_3 <= 1'b0;
             energy_done_3 <= 1'b0;
         end else begin
-            word_valid_3 <= word_valid_2;
             y_done_3 <= y_done_2;
             energy_done_3 <= energy_done_2;
         end
     end
 
+    // Pass zeros in a cycle without a word, so the accumulator below needs no
+    // enable. Adding zero to a sum and carry pair keeps its value.
     always @(posedge clk) begin
-        y_first_3 <= y_first_2;
+        y_first_3 <= word_valid_2 & y_first_2;
         shift_3 <= shift_2;
         energy_start_3 <= energy_start_2;
-        real_sum_3 <= real_sum;
-        real_carry_3 <= real_carry;
-        imag_sum_3 <= imag_sum;
-        imag_carry_3 <= imag_carry;
+        real_sum_3 <= word_valid_2 ? real_sum : 33'd0;
+        real_carry_3 <= word_valid_2 ? real_carry : 33'd0;
+        imag_sum_3 <= word_valid_2 ? imag_sum : 33'd0;
+        imag_carry_3 <= word_valid_2 ? imag_carry : 33'd0;
     end
 
-    // Accumulate y, restarting at a group's first word
-    reg  [32:0] real_accumulator;
-    reg  [32:0] imag_accumulator;
-    wire [32:0] real_base = y_first_3 ? 33'd0 : real_accumulator;
-    wire [32:0] imag_base = y_first_3 ? 33'd0 : imag_accumulator;
+    // Accumulate y in carry-save form, restarting at a group's first word.
+    // The two vectors are added only after the last word, outside the loop.
+    reg  [32:0] real_accumulator_sum;
+    reg  [32:0] real_accumulator_carry;
+    reg  [32:0] imag_accumulator_sum;
+    reg  [32:0] imag_accumulator_carry;
+    wire [32:0] real_base_sum = y_first_3 ? 33'd0 : real_accumulator_sum;
+    wire [32:0] real_base_carry = y_first_3 ? 33'd0 : real_accumulator_carry;
+    wire [32:0] imag_base_sum = y_first_3 ? 33'd0 : imag_accumulator_sum;
+    wire [32:0] imag_base_carry = y_first_3 ? 33'd0 : imag_accumulator_carry;
+    wire [32:0] real_first_sum;
+    wire [32:0] real_first_carry;
+    wire [32:0] imag_first_sum;
+    wire [32:0] imag_first_carry;
+    wire [32:0] real_first_shifted = {real_first_carry[31:0], 1'b0};
+    wire [32:0] imag_first_shifted = {imag_first_carry[31:0], 1'b0};
     wire [32:0] real_merge_sum;
     wire [32:0] real_merge_carry;
     wire [32:0] imag_merge_sum;
@@ -245,17 +254,33 @@ module csi_lane (
 
     generate
         for (position = 0; position < 33; position = position + 1) begin : merge
-            csi_full_adder u_real (
-                .a     (real_base[position]),
-                .b     (real_sum_3[position]),
+            csi_full_adder u_real_first (
+                .a     (real_base_sum[position]),
+                .b     (real_base_carry[position]),
+                .c     (real_sum_3[position]),
+                .sum   (real_first_sum[position]),
+                .carry (real_first_carry[position])
+            );
+
+            csi_full_adder u_imag_first (
+                .a     (imag_base_sum[position]),
+                .b     (imag_base_carry[position]),
+                .c     (imag_sum_3[position]),
+                .sum   (imag_first_sum[position]),
+                .carry (imag_first_carry[position])
+            );
+
+            csi_full_adder u_real_second (
+                .a     (real_first_sum[position]),
+                .b     (real_first_shifted[position]),
                 .c     (real_carry_3[position]),
                 .sum   (real_merge_sum[position]),
                 .carry (real_merge_carry[position])
             );
 
-            csi_full_adder u_imag (
-                .a     (imag_base[position]),
-                .b     (imag_sum_3[position]),
+            csi_full_adder u_imag_second (
+                .a     (imag_first_sum[position]),
+                .b     (imag_first_shifted[position]),
                 .c     (imag_carry_3[position]),
                 .sum   (imag_merge_sum[position]),
                 .carry (imag_merge_carry[position])
@@ -264,10 +289,10 @@ module csi_lane (
     endgenerate
 
     always @(posedge clk) begin
-        if (word_valid_3) begin
-            real_accumulator <= real_merge_sum + {real_merge_carry[31:0], 1'b0};
-            imag_accumulator <= imag_merge_sum + {imag_merge_carry[31:0], 1'b0};
-        end
+        real_accumulator_sum <= real_merge_sum;
+        real_accumulator_carry <= {real_merge_carry[31:0], 1'b0};
+        imag_accumulator_sum <= imag_merge_sum;
+        imag_accumulator_carry <= {imag_merge_carry[31:0], 1'b0};
     end
 
     reg y_done_4;
@@ -304,12 +329,17 @@ module csi_lane (
         end
     end
 
+    wire [32:0] real_total = real_accumulator_sum + real_accumulator_carry;
+    wire [32:0] imag_total = imag_accumulator_sum + imag_accumulator_carry;
+    wire [31:0] y_next = {saturate(imag_total, shift_4), saturate(real_total, shift_4)};
+
     always @(posedge clk) begin
-        y_data <= {saturate(imag_accumulator, shift_4), saturate(real_accumulator, shift_4)};
+        y_data <= y_next;
         energy_start_5 <= energy_start_4;
     end
 
-    // Square both parts of yq
+    // Square both parts of yq. The tree takes yq before y_data and registers
+    // it with its recoded digits, in step with y_data.
     wire [31:0] square_sum;
     wire [31:0] square_carry;
 
@@ -317,11 +347,12 @@ module csi_lane (
         .PRODUCTS         (2),
         .MULTIPLIER_WIDTH (16),
         .WIDTH            (32),
-        .SPLIT            (4)
+        .SPLIT            (4),
+        .INPUT_REGISTER   (1)
     ) u_square_tree (
         .clk          (clk),
-        .multiplicand (y_data),
-        .multiplier   (y_data),
+        .multiplicand (y_next),
+        .multiplier   (y_next),
         .sum          (square_sum),
         .carry        (square_carry)
     );

@@ -25,6 +25,9 @@ module csi_quantizer (
     output     [31:0]  q_in_energy,
     output     [9:0]   q_in_index,
     output reg [4:0]   q_rd_pos,
+    output             q_clear_next,
+    output             q_in_valid_next,
+    output     [4:0]   q_rd_pos_next,
     input      [31:0]  rd_energy,
     input      [9:0]   rd_index,
     input              rd_valid,
@@ -60,6 +63,7 @@ module csi_quantizer (
     localparam S_C_SWAP    = 5'd20;
     localparam S_C_CODE    = 5'd21;
     localparam S_DRAIN     = 5'd22;
+    localparam S_LIST_END  = 5'd23;
 
     reg  [4:0]   state;
     reg          layer;
@@ -72,6 +76,12 @@ module csi_quantizer (
     reg  [31:0]  amax;
     reg  [31:0]  cq;
     reg  [31:0]  cmax;
+    reg  [2:0]   fetch_bin;
+    reg  [2:0]   data_bin;
+    reg          list_take;
+    reg          take_first;
+    reg  [31:0]  entry_energy;
+    reg  [5:0]   entry_index;
 
     reg          mac_run;
     reg          mac_tail;
@@ -100,6 +110,7 @@ module csi_quantizer (
     reg          pre_neg;
     reg          pim_neg;
     reg          swap;
+    reg          pim_larger;
     reg  [2:0]   amp_code;
 
     // Report sizes
@@ -120,12 +131,12 @@ module csi_quantizer (
     wire [3:0]   tau = sel_delays[4*delay_sel +: 4];
     wire [2:0]   bin = bin_sel ? sel_bins[6:4] : sel_bins[2:0];
     wire [7:0]   fetch_addr = {layer, bp_idx[2:0], tau};
-    wire [31:0]  slot = cc_rdata[32*bin +: 32];
+    wire [31:0]  slot = cc_rdata[32*data_bin +: 32];
 
     // Polarization tests
     wire         idx_pol = |(idx & half);
     wire         strong_pol = |(strong_idx & half);
-    wire         entry_pol = |(rd_index[5:0] & half);
+    wire         entry_pol = |(entry_index & half);
     wire         kept = bitmap[idx] && (idx != strong_idx);
 
     // Header fields
@@ -163,7 +174,6 @@ module csi_quantizer (
     wire [31:0]  mac_flip = mac_value[31:0] ^ {32{mac_acc[16]}};
     wire [32:0]  mac_round = {mac_flip, 1'b1} + {32'd0, mac_acc[16]};
     wire [31:0]  mac_abs = mac_round[32:1];
-    wire         pim_larger = div_den > div_rem[31:0];
 
     // Non-restoring divide step
     // Add the divisor back after a negative remainder instead of restoring it, so no mux follows the adder.
@@ -240,12 +250,34 @@ module csi_quantizer (
     wire         ev_swap = (state == S_C_SWAP);
     wire         ev_code = (state == S_C_CODE) && !div_busy && fld_free;
     wire         ev_list_first = (state == S_LIST) && (q_rd_pos == 5'd0);
+    wire         list_insert = (state == S_SEL_MAC) && !mac_run;
     wire         fld_load = ev_start | ev_ind | ev_ref | ev_keep | ev_map | ev_code;
     wire         mac_start = (state == S_SEL_DATA) || (state == S_C_DATA) || ev_amp || ev_pre;
     wire         div_start = (state == S_REF) || ev_amp || ev_swap;
 
+    // The energy and index are already valid in the cycle before q_in_valid,
+    // which lets the sequencer register the list port from the _next outputs.
     assign q_in_energy = mac_value[31:0];
     assign q_in_index = {4'd0, idx};
+    assign q_in_valid_next = list_insert;
+    assign q_clear_next = list_insert && (idx == 6'd0);
+    assign q_rd_pos_next = (state == S_SEL_LAST) ? 5'd0 : (state == S_LIST) ? q_rd_pos + 5'd1 : q_rd_pos;
+
+    // Divider loads
+    // They never meet, so they are merged as an AND-OR rather than a priority chain.
+    wire         div_swap = ev_swap && !pim_larger;
+    wire         rem_from_entry = list_take && !take_first && !ref_found && (entry_pol != strong_pol);
+    wire         rem_load = div_run || ev_amp || ev_pim || div_swap || take_first || rem_from_entry;
+    wire         den_load = ev_pim || div_swap || ev_amp || take_first;
+    wire [33:0]  rem_next = ({34{div_run}} & {div_partial[32:0], 1'b0})
+                          | ({34{ev_amp}} & {2'b00, mac_value[31:0]})
+                          | ({34{ev_pim}} & {2'b00, pre_abs})
+                          | ({34{div_swap}} & {2'b00, div_den})
+                          | ({34{rem_from_entry}} & {2'b00, entry_energy});
+    wire [31:0]  den_next = ({32{ev_pim}} & mag)
+                          | ({32{div_swap}} & div_rem[31:0])
+                          | ({32{ev_amp}} & amax)
+                          | ({32{take_first}} & entry_energy);
 
     // Sequence one report
     always @(posedge clk) begin
@@ -258,8 +290,8 @@ module csi_quantizer (
         end else begin
             done <= fld_valid && fld_ready && fld_end;
             q_cc_en <= 1'b0;
-            q_clear <= 1'b0;
-            q_in_valid <= 1'b0;
+            q_clear <= q_clear_next;
+            q_in_valid <= q_in_valid_next;
             case (state)
                 S_IDLE: begin
                     if (start)
@@ -277,8 +309,6 @@ module csi_quantizer (
                 end
                 S_SEL_MAC: begin
                     if (!mac_run) begin
-                        q_in_valid <= 1'b1;
-                        q_clear <= (idx == 6'd0);
                         if (idx == last_idx) begin
                             state <= S_SEL_LAST;
                         end else begin
@@ -292,7 +322,10 @@ module csi_quantizer (
                 end
                 S_LIST: begin
                     if (q_rd_pos == keep[4:0] - 5'd1)
-                        state <= S_REF;
+                        state <= S_LIST_END;
+                end
+                S_LIST_END: begin
+                    state <= S_REF;
                 end
                 S_REF: begin
                     q_cc_en <= 1'b1;
@@ -371,6 +404,10 @@ module csi_quantizer (
     always @(posedge clk) begin
         q_cc_addr <= fetch_addr;
 
+        // Keep the bin of each cube read until its data arrives two cycles later
+        fetch_bin <= bin;
+        data_bin <= fetch_bin;
+
         if (ev_start) begin
             layer <= 1'b0;
             idx <= 6'd0;
@@ -383,18 +420,21 @@ module csi_quantizer (
             idx <= 6'd0;
         end
 
-        if (state == S_SEL_LAST)
-            q_rd_pos <= 5'd0;
-        else if (state == S_LIST)
-            q_rd_pos <= q_rd_pos + 5'd1;
+        q_rd_pos <= q_rd_pos_next;
 
-        if (ev_list_first) begin
-            strong_idx <= rd_index[5:0];
-            amax <= rd_energy;
+        // Register each list entry and take it a cycle after the read
+        list_take <= (state == S_LIST);
+        take_first <= ev_list_first;
+        entry_energy <= rd_energy;
+        entry_index <= rd_index[5:0];
+
+        if (take_first) begin
+            strong_idx <= entry_index;
+            amax <= entry_energy;
             ref_found <= 1'b0;
-            bitmap <= 64'd1 << rd_index[5:0];
-        end else if (state == S_LIST) begin
-            bitmap <= bitmap | (64'd1 << rd_index[5:0]);
+            bitmap <= 64'd1 << entry_index;
+        end else if (list_take) begin
+            bitmap <= bitmap | (64'd1 << entry_index);
             if (!ref_found && (entry_pol != strong_pol))
                 ref_found <= 1'b1;
         end
@@ -464,9 +504,11 @@ module csi_quantizer (
             pre_neg <= mac_acc[16];
         end
 
+        // Compare the two magnitudes as they are loaded into the divider
         if (ev_pim) begin
             pim_neg <= mac_acc[16];
             amp_code <= amp_next;
+            pim_larger <= mag > pre_abs;
         end
 
         if (ev_swap)
@@ -496,30 +538,14 @@ module csi_quantizer (
             div_step <= div_step + 5'd1;
         end
 
-        // Order the loads latest source first, as no two of them meet
-        if (div_run) begin
-            div_rem <= {div_partial[32:0], 1'b0};
+        if (div_run)
             div_quo <= {div_quo[15:0], ~div_partial[33]};
-        end else if (ev_amp) begin
-            div_rem <= {2'b00, mac_value[31:0]};
-        end else if (ev_pim) begin
-            div_rem <= {2'b00, pre_abs};
-        end else if (ev_swap && !pim_larger) begin
-            div_rem <= {2'b00, div_den};
-        end else if (ev_list_first) begin
-            div_rem <= 34'd0;
-        end else if ((state == S_LIST) && !ref_found && (entry_pol != strong_pol)) begin
-            div_rem <= {2'b00, rd_energy};
-        end
 
-        if (ev_pim)
-            div_den <= mag;
-        else if (ev_swap && !pim_larger)
-            div_den <= div_rem[31:0];
-        else if (ev_amp)
-            div_den <= amax;
-        else if (ev_list_first)
-            div_den <= rd_energy;
+        if (rem_load)
+            div_rem <= rem_next;
+
+        if (den_load)
+            div_den <= den_next;
     end
 
     // Field port

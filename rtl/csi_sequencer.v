@@ -5,6 +5,7 @@ module csi_sequencer #(
 ) (
     input                       clk,
     input                       rst,
+    input                       gate_rst,
 
     input      [3:0]            cfg_n4,
     input                       cfg_layout,
@@ -64,11 +65,11 @@ module csi_sequencer #(
     input                       comb_w_done,
     input                       comb_z_done,
 
-    output                      srch_clear,
-    output                      srch_in_valid,
-    output     [31:0]           srch_in_energy,
-    output     [9:0]            srch_in_index,
-    output     [4:0]            srch_rd_pos,
+    output reg                  srch_clear,
+    output reg                  srch_in_valid,
+    output reg [31:0]           srch_in_energy,
+    output reg [9:0]            srch_in_index,
+    output reg [4:0]            srch_rd_pos,
     input      [31:0]           srch_rd_energy,
     input      [9:0]            srch_rd_index,
 
@@ -88,11 +89,11 @@ module csi_sequencer #(
     output reg [15:0]           sel_delays,
     input                       q_cc_en,
     input      [7:0]            q_cc_addr,
-    input                       q_clear,
-    input                       q_in_valid,
+    input                       q_clear_next,
+    input                       q_in_valid_next,
     input      [31:0]           q_in_energy,
     input      [9:0]            q_in_index,
-    input      [4:0]            q_rd_pos,
+    input      [4:0]            q_rd_pos_next,
 
     output     [LANES-1:0]      lane_clock_en,
     output                      comb_clock_en,
@@ -138,15 +139,14 @@ module csi_sequencer #(
         end
     endfunction
 
-    // lowest set bit of a mask, 0 when empty
-    function [3:0] lowest_set;
-        input [15:0] mask;
-        integer      position;
+    // position of the one set bit of a one-hot mask, 0 when empty
+    function [3:0] one_hot_position;
+        input [15:0] one_hot;
         begin
-            lowest_set = 4'd0;
-            for (position = 15; position >= 0; position = position - 1)
-                if (mask[position])
-                    lowest_set = position[3:0];
+            one_hot_position[0] = |(one_hot & 16'haaaa);
+            one_hot_position[1] = |(one_hot & 16'hcccc);
+            one_hot_position[2] = |(one_hot & 16'hf0f0);
+            one_hot_position[3] = |(one_hot & 16'hff00);
         end
     endfunction
 
@@ -186,6 +186,11 @@ module csi_sequencer #(
     reg [3:0] state;
     reg [2:0] step;
     reg [4:0] item;
+    reg       energy_phase;
+    reg       project_phase;
+    reg       dd_phase;
+    reg       doppler_feed;
+    reg       quantizing;
     reg [2:0] delay_micro;
     reg [3:0] tau_count;
 
@@ -214,23 +219,30 @@ module csi_sequencer #(
     reg       set_held;
     reg       report_sent;
 
-    // loop limits of the running report
+    // Loop limits of the running report, registered for their fanout. They
+    // settle a cycle after the settings, before the report can start.
     reg  [2:0] n4_last;
-    wire [3:0] n4_count = 4'd1 << run_n4_log2;
-    wire [2:0] bp_last = run_l4 ? 3'd7 : 3'd3;
-    wire [1:0] beam_last = run_l4 ? 2'd3 : 2'd1;
-    wire [1:0] mv_last = (run_mv_log2 == 2'd2) ? 2'd3 : {1'b0, run_mv_log2[0]};
-    wire       dq_last = (run_n4_log2 == 2'd3);
-    wire [1:0] bins_last = run_n4_log2[1] ? 2'd3 : n4_last[1:0];
-    wire       sub_last = ({1'b0, bins_last} >= LANE_COUNT);
+    reg  [3:0] n4_count;
+    reg  [2:0] bp_last;
+    reg  [1:0] beam_last;
+    reg  [1:0] mv_last;
+    reg        dq_last;
+    reg        sub_last;
+    wire [1:0] bins_last = run_n4_log2[1] ? 2'd3 : {1'b0, run_n4_log2[0]};
 
-    always @(*) begin
+    always @(posedge clk) begin
         case (run_n4_log2)
-            2'd0:    n4_last = 3'd0;
-            2'd1:    n4_last = 3'd1;
-            2'd2:    n4_last = 3'd3;
-            default: n4_last = 3'd7;
+            2'd0:    n4_last <= 3'd0;
+            2'd1:    n4_last <= 3'd1;
+            2'd2:    n4_last <= 3'd3;
+            default: n4_last <= 3'd7;
         endcase
+        n4_count <= 4'd1 << run_n4_log2;
+        bp_last <= run_l4 ? 3'd7 : 3'd3;
+        beam_last <= run_l4 ? 2'd3 : 2'd1;
+        mv_last <= (run_mv_log2 == 2'd2) ? 2'd3 : {1'b0, run_mv_log2[0]};
+        dq_last <= (run_n4_log2 == 2'd3);
+        sub_last <= ({1'b0, bins_last} >= LANE_COUNT);
     end
 
     wire finishing = (state == TAIL) & (report_sent | rpt_done);
@@ -313,7 +325,7 @@ module csi_sequencer #(
 
             if (starting | finishing)
                 report_sent <= 1'b0;
-            else if (rpt_done & ((state == QUANTIZE) | (state == TAIL)))
+            else if (rpt_done & (quantizing | (state == TAIL)))
                 report_sent <= 1'b1;
         end
     end
@@ -333,9 +345,9 @@ module csi_sequencer #(
     reg [2:0] issue_bp;
     reg [9:0] issue_nest;
 
-    wire energy_issue = (state == ENERGY) & issue_on;
-    wire project_issue = (state == PROJECT) & issue_on & ~issue_half;
-    wire dd_issue = (state == DELAY_DOPPLER) & issue_on;
+    wire energy_issue = energy_phase & issue_on;
+    wire project_issue = project_phase & issue_on & ~issue_half;
+    wire dd_issue = dd_phase & issue_on;
     wire energy_pass_end = (issue_addr == 8'd255) & (issue_t == n4_last);
     wire project_pass_end = (issue_addr[6:0] == 7'd127) & (issue_t == n4_last);
     wire dd_pass_end = issue_addr[0] & (issue_t == n4_last);
@@ -346,116 +358,160 @@ module csi_sequencer #(
     assign project_last_read = project_issue & project_pass_end & (issue_bp == bp_last);
 
     // state machine
-    wire energy_done;
-    wire dd_done;
+    wire      energy_done;
+    wire      dd_done;
+    reg [3:0] state_next;
+    reg [2:0] step_next;
+    reg [4:0] item_next;
 
+    // phase flags a cycle ahead
+    wire      energy_next = ((state == IDLE) & starting) | (energy_phase & ~energy_done);
+    wire      project_next = ((state == WEIGHTS) & set_held) | (project_phase & ~comb_z_done);
+    wire      dd_next = (project_phase & comb_z_done) | (dd_phase & ~dd_done);
+    wire      doppler_feed_next = (state == DOPPLER_SEARCH) & ((step == 3'd0) | ((step == 3'd1) & (item[2:0] != n4_last)));
+    wire      quantizing_next = ((state == DELAY_SEARCH) & (step == 3'd5)) | (quantizing & ~quant_done);
+
+    always @(*) begin
+        state_next = state;
+        step_next = step;
+        item_next = item;
+        case (state)
+            IDLE: begin
+                if (starting)
+                    state_next = ENERGY;
+            end
+            ENERGY: begin
+                if (energy_done) begin
+                    state_next = BEAMS;
+                    step_next = 3'd0;
+                end
+            end
+            BEAMS: begin
+                step_next = step + 3'd1;
+                if (step == 3'd5)
+                    state_next = WEIGHTS;
+            end
+            WEIGHTS: begin
+                if (set_held)
+                    state_next = PROJECT;
+            end
+            PROJECT: begin
+                if (comb_z_done)
+                    state_next = DELAY_DOPPLER;
+            end
+            DELAY_DOPPLER: begin
+                if (dd_done) begin
+                    state_next = DOPPLER_SEARCH;
+                    step_next = 3'd0;
+                    item_next = 5'd0;
+                end
+            end
+            DOPPLER_SEARCH: begin
+                case (step)
+                    3'd0: begin
+                        step_next = 3'd1;
+                    end
+                    3'd1: begin
+                        item_next = item + 5'd1;
+                        if (item[2:0] == n4_last) begin
+                            step_next = 3'd2;
+                            item_next = 5'd0;
+                        end
+                    end
+                    3'd2: begin
+                        item_next = item + 5'd1;
+                        if (item[0] == run_qe2) begin
+                            step_next = 3'd3;
+                            item_next = 5'd0;
+                        end
+                    end
+                    3'd3: begin
+                        item_next = item + 5'd1;
+                        if (item[0]) begin
+                            step_next = 3'd4;
+                            item_next = 5'd0;
+                        end
+                    end
+                    3'd4: begin
+                        item_next = item + 5'd1;
+                        if (item[1:0] == 2'd3)
+                            step_next = 3'd5;
+                    end
+                    default: begin
+                        state_next = DELAY_SEARCH;
+                        step_next = 3'd0;
+                        item_next = 5'd0;
+                    end
+                endcase
+            end
+            DELAY_SEARCH: begin
+                case (step)
+                    3'd0: begin
+                        step_next = 3'd1;
+                    end
+                    3'd1: begin
+                        if ((tau_count == 4'd15) & (delay_micro == 3'd5))
+                            step_next = 3'd2;
+                    end
+                    3'd2: begin
+                        item_next = item + 5'd1;
+                        if (item[1:0] == mv_last) begin
+                            step_next = 3'd3;
+                            item_next = 5'd0;
+                        end
+                    end
+                    3'd3: begin
+                        item_next = item + 5'd1;
+                        if (item[0]) begin
+                            step_next = 3'd4;
+                            item_next = 5'd0;
+                        end
+                    end
+                    3'd4: begin
+                        item_next = item + 5'd1;
+                        if (item[1:0] == 2'd3)
+                            step_next = 3'd5;
+                    end
+                    default: begin
+                        state_next = QUANTIZE;
+                        step_next = 3'd0;
+                    end
+                endcase
+            end
+            QUANTIZE: begin
+                if (quant_done)
+                    state_next = TAIL;
+            end
+            TAIL: begin
+                if (finishing)
+                    state_next = IDLE;
+            end
+            default: begin
+                state_next = IDLE;
+            end
+        endcase
+    end
+
+    // The phase flags stand in for state decodes on wide banks and ports
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
             step <= 3'd0;
             item <= 5'd0;
+            energy_phase <= 1'b0;
+            project_phase <= 1'b0;
+            dd_phase <= 1'b0;
+            doppler_feed <= 1'b0;
+            quantizing <= 1'b0;
         end else begin
-            case (state)
-                IDLE: begin
-                    if (starting)
-                        state <= ENERGY;
-                end
-                ENERGY: begin
-                    if (energy_done) begin
-                        state <= BEAMS;
-                        step <= 3'd0;
-                    end
-                end
-                BEAMS: begin
-                    step <= step + 3'd1;
-                    if (step == 3'd5)
-                        state <= WEIGHTS;
-                end
-                WEIGHTS: begin
-                    if (set_held)
-                        state <= PROJECT;
-                end
-                PROJECT: begin
-                    if (comb_z_done)
-                        state <= DELAY_DOPPLER;
-                end
-                DELAY_DOPPLER: begin
-                    if (dd_done) begin
-                        state <= DOPPLER_SEARCH;
-                        step <= 3'd0;
-                        item <= 5'd0;
-                    end
-                end
-                DOPPLER_SEARCH: begin
-                    case (step)
-                        3'd0: begin
-                            step <= 3'd1;
-                        end
-                        3'd1: begin
-                            item <= item + 5'd1;
-                            if (item[2:0] == n4_last) begin
-                                step <= 3'd2;
-                                item <= 5'd0;
-                            end
-                        end
-                        3'd2: begin
-                            item <= item + 5'd1;
-                            if (item[0] == run_qe2) begin
-                                step <= 3'd3;
-                                item <= 5'd0;
-                            end
-                        end
-                        3'd3: begin
-                            item <= item + 5'd1;
-                            if (item[1:0] == 2'd3)
-                                step <= 3'd4;
-                        end
-                        default: begin
-                            state <= DELAY_SEARCH;
-                            step <= 3'd0;
-                            item <= 5'd0;
-                        end
-                    endcase
-                end
-                DELAY_SEARCH: begin
-                    case (step)
-                        3'd0: begin
-                            step <= 3'd1;
-                        end
-                        3'd1: begin
-                            if ((tau_count == 4'd15) & (delay_micro == 3'd5))
-                                step <= 3'd2;
-                        end
-                        3'd2: begin
-                            item <= item + 5'd1;
-                            if (item[1:0] == mv_last) begin
-                                step <= 3'd3;
-                                item <= 5'd0;
-                            end
-                        end
-                        3'd3: begin
-                            item <= item + 5'd1;
-                            if (item[1:0] == 2'd3)
-                                step <= 3'd4;
-                        end
-                        default: begin
-                            state <= QUANTIZE;
-                            step <= 3'd0;
-                        end
-                    endcase
-                end
-                QUANTIZE: begin
-                    if (quant_done)
-                        state <= TAIL;
-                end
-                TAIL: begin
-                    if (finishing)
-                        state <= IDLE;
-                end
-                default: begin
-                    state <= IDLE;
-                end
-            endcase
+            state <= state_next;
+            step <= step_next;
+            item <= item_next;
+            energy_phase <= energy_next;
+            project_phase <= project_next;
+            dd_phase <= dd_next;
+            doppler_feed <= doppler_feed_next;
+            quantizing <= quantizing_next;
         end
     end
 
@@ -483,7 +539,7 @@ module csi_sequencer #(
             snap_rd_en <= energy_issue | project_issue;
             z_rd_en <= dd_issue;
             a_valid <= energy_issue | project_issue | dd_issue;
-            if (starting | ((state == WEIGHTS) & set_held) | ((state == PROJECT) & comb_z_done))
+            if (starting | ((state == WEIGHTS) & set_held) | (project_phase & comb_z_done))
                 issue_on <= 1'b1;
             else if ((energy_issue & energy_pass_end & (issue_s >= LAST_PASS_S)) | project_last_read | (dd_issue & dd_pass_end & dd_issue_final))
                 issue_on <= 1'b0;
@@ -491,7 +547,7 @@ module csi_sequencer #(
     end
 
     always @(posedge clk) begin
-        if (starting | ((state == WEIGHTS) & set_held) | ((state == PROJECT) & comb_z_done)) begin
+        if (starting | ((state == WEIGHTS) & set_held) | (project_phase & comb_z_done)) begin
             issue_t <= 3'd0;
             issue_addr <= 8'd0;
             issue_half <= 1'b0;
@@ -504,7 +560,7 @@ module csi_sequencer #(
                 issue_t <= energy_pass_end ? 3'd0 : issue_t + 3'd1;
             if (energy_pass_end)
                 issue_s <= issue_s + {6'd0, LANE_COUNT};
-        end else if (state == PROJECT) begin
+        end else if (project_phase) begin
             issue_half <= ~issue_half;
             if (project_issue) begin
                 issue_addr[6:0] <= issue_addr[6:0] + 7'd1;
@@ -524,16 +580,16 @@ module csi_sequencer #(
 
     always @(posedge clk) begin
         snap_rd_bank <= issue_t;
-        snap_rd_addr <= (state == PROJECT) ? {issue_addr[6:1], project_polarization, issue_addr[0]} : issue_addr;
+        snap_rd_addr <= project_phase ? {issue_addr[6:1], project_polarization, issue_addr[0]} : issue_addr;
         z_rd_addr <= {issue_nest[4:1], issue_t, issue_addr[0]};
-        a_kind <= (state == PROJECT) ? KIND_PROJECT : ((state == DELAY_DOPPLER) ? KIND_DD : KIND_ENERGY);
-        a_s <= (state == PROJECT) ? {1'b0, sel_group, sel_beams[4*project_beam +: 4]} : issue_s;
+        a_kind <= project_phase ? KIND_PROJECT : (dd_phase ? KIND_DD : KIND_ENERGY);
+        a_s <= project_phase ? {1'b0, sel_group, sel_beams[4*project_beam +: 4]} : issue_s;
         a_b <= issue_addr[0];
         a_tau <= issue_nest[9:6];
         a_t <= issue_t;
         a_dq <= issue_nest[5];
         a_sub <= issue_nest[0];
-        if (state == DELAY_DOPPLER) begin
+        if (dd_phase) begin
             a_y_first <= (issue_t == 3'd0) & ~issue_addr[0];
             a_y_last <= dd_pass_end;
             a_e_first <= (issue_t == 3'd0) & ~issue_addr[0];
@@ -541,8 +597,8 @@ module csi_sequencer #(
         end else begin
             a_y_first <= ~issue_addr[0];
             a_y_last <= issue_addr[0];
-            a_e_first <= (state == ENERGY) & (issue_t == 3'd0) & (issue_addr == 8'd0);
-            a_e_last <= (state == ENERGY) & energy_pass_end;
+            a_e_first <= energy_phase & (issue_t == 3'd0) & (issue_addr == 8'd0);
+            a_e_last <= energy_phase & energy_pass_end;
         end
     end
 
@@ -553,7 +609,6 @@ module csi_sequencer #(
     reg       b_y_last;
     reg       b_e_first;
     reg       b_e_last;
-    reg [8:0] b_s;
     reg       b_b;
     reg [3:0] b_tau;
     reg [2:0] b_t;
@@ -573,7 +628,6 @@ module csi_sequencer #(
         b_y_last <= a_y_last;
         b_e_first <= a_e_first;
         b_e_last <= a_e_last;
-        b_s <= a_s;
         b_b <= a_b;
         b_tau <= a_tau;
         b_t <= a_t;
@@ -603,7 +657,13 @@ module csi_sequencer #(
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_phases
             wire [2:0] lane_number = lane;
-            wire [8:0] lane_s = (b_kind == KIND_ENERGY) ? b_s + {6'd0, lane_number} : b_s;
+            reg  [8:0] lane_s;
+
+            // add the lane's beam offset a stage ahead of the phase tables
+            always @(posedge clk) begin
+                lane_s <= (a_kind == KIND_ENERGY) ? a_s + {6'd0, lane_number} : a_s;
+            end
+
             wire [2:0] bin_offset = (b_sub ? LANE_COUNT : 3'd0) + lane_number;
             wire [4:0] bin = {2'b00, b_dq, 2'b00} + {2'b00, bin_offset};
             wire [5:0] time_bin = b_t * bin[2:0];
@@ -624,11 +684,23 @@ module csi_sequencer #(
 
     // energy phase: each pass's energies to the search list in order of s
     reg [32*LANES-1:0] energy_hold;
+    reg                feeding;
     reg [2:0]          feed_left;
     reg [8:0]          feed_s;
     reg                group_read;
+    reg [2:0]          feed_left_next;
+    reg [8:0]          feed_s_next;
+    reg                group_read_next;
     reg                group_compare;
+    reg                group_better;
+    reg                group_update;
     reg [1:0]          read_step;
+    reg                read_wait;
+    reg                read_take;
+    reg                last_wait;
+    reg                last_take;
+    reg [31:0]         list_energy;
+    reg [3:0]          list_index;
     reg [33:0]         group_sum;
     reg [3:0]          group_id;
     reg [15:0]         mask;
@@ -636,39 +708,79 @@ module csi_sequencer #(
     reg [15:0]         best_mask;
     reg [127:0]        slot_word;
 
-    wire feeding = (state == ENERGY) & (feed_left != 3'd0) & ~group_read & ~feed_s[8];
+    wire group_last = group_read & (read_step == beam_last);
 
-    assign energy_done = feed_s[8] & ~group_read & ~group_compare;
+    assign energy_done = feed_s[8] & ~group_read & ~read_wait & ~read_take & ~group_compare & ~group_update;
 
-    always @(posedge clk) begin
+    // Feeding enables most energy-phase registers, so it is a flip-flop
+    // loaded from the next values of its terms.
+    always @(*) begin
+        feed_left_next = feed_left;
+        feed_s_next = feed_s;
+        group_read_next = group_read;
         if (rst | starting) begin
-            feed_left <= 3'd0;
-            feed_s <= 9'd0;
-            group_read <= 1'b0;
-            group_compare <= 1'b0;
+            feed_left_next = 3'd0;
+            feed_s_next = 9'd0;
+            group_read_next = 1'b0;
         end else begin
-            if (lane_e_valid & (state == ENERGY))
-                feed_left <= LANE_COUNT;
+            if (lane_e_valid & energy_phase)
+                feed_left_next = LANE_COUNT;
             else if (feeding)
-                feed_left <= feed_left - 3'd1;
+                feed_left_next = feed_left - 3'd1;
 
             if (feeding)
-                feed_s <= feed_s + 9'd1;
+                feed_s_next = feed_s + 9'd1;
 
             if (feeding & (feed_s[3:0] == 4'd15))
-                group_read <= 1'b1;
-            else if (group_read & (read_step == beam_last))
-                group_read <= 1'b0;
-
-            group_compare <= group_read & (read_step == beam_last);
+                group_read_next = 1'b1;
+            else if (group_last)
+                group_read_next = 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (lane_e_valid & (state == ENERGY))
+        feed_left <= feed_left_next;
+        feed_s <= feed_s_next;
+        group_read <= group_read_next;
+        if (rst) begin
+            feeding <= 1'b0;
+            group_compare <= 1'b0;
+            group_update <= 1'b0;
+        end else begin
+            feeding <= energy_next & (feed_left_next != 3'd0) & ~group_read_next & ~feed_s_next[8];
+            group_compare <= ~starting & last_take;
+            group_update <= ~starting & group_compare;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lane_e_valid & energy_phase)
             energy_hold <= lane_e_data;
         else if (feeding)
             energy_hold <= energy_hold >> 32;
+    end
+
+    // A list read reaches the list a cycle after it is issued, and its data is
+    // registered before use, so every read is taken two cycles after issue.
+    wire list_read = group_read | (((state == DOPPLER_SEARCH) | (state == DELAY_SEARCH)) & (step == 3'd2));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_wait <= 1'b0;
+            read_take <= 1'b0;
+            last_wait <= 1'b0;
+            last_take <= 1'b0;
+        end else begin
+            read_wait <= list_read;
+            read_take <= read_wait;
+            last_wait <= group_last;
+            last_take <= last_wait;
+        end
+    end
+
+    always @(posedge clk) begin
+        list_energy <= srch_rd_energy;
+        list_index <= srch_rd_index[3:0];
     end
 
     // top L of each group, summed, and the best group so far
@@ -677,14 +789,21 @@ module csi_sequencer #(
             read_step <= 2'd0;
             group_sum <= 34'd0;
             group_id <= feed_s[7:4];
-        end else if (group_read) begin
-            read_step <= read_step + 2'd1;
-            group_sum <= group_sum + {2'b00, srch_rd_energy};
+        end else begin
+            if (group_read)
+                read_step <= read_step + 2'd1;
+            if (read_take)
+                group_sum <= group_sum + {2'b00, list_energy};
         end
     end
 
+    // compare a cycle ahead of the update
     always @(posedge clk) begin
-        if (group_compare & ((group_id == 4'd0) | (group_sum > best_sum))) begin
+        group_better <= (group_id == 4'd0) | (group_sum > best_sum);
+    end
+
+    always @(posedge clk) begin
+        if (group_update & group_better) begin
             best_sum <= group_sum;
             sel_group <= group_id;
             best_mask <= mask;
@@ -692,20 +811,20 @@ module csi_sequencer #(
     end
 
     // choice masks, built from the list and sorted into ascending order
-    wire [3:0] lowest = lowest_set(mask);
-    wire       mask_read = group_read | ((state == DOPPLER_SEARCH) & (step == 3'd2)) | ((state == DELAY_SEARCH) & (step == 3'd2));
-    wire       sorting = ((state == BEAMS) & (step >= 3'd1) & (step <= 3'd4)) | (((state == DOPPLER_SEARCH) | (state == DELAY_SEARCH)) & (step == 3'd3));
+    wire [15:0] lowest_bit = mask & (~mask + 16'd1);
+    wire [3:0]  lowest = one_hot_position(lowest_bit);
+    wire        sorting = ((state == BEAMS) & (step >= 3'd1) & (step <= 3'd4)) | (((state == DOPPLER_SEARCH) | (state == DELAY_SEARCH)) & (step == 3'd4));
     reg [15:0] sorted;
 
     always @(posedge clk) begin
         if ((feeding & (feed_s[3:0] == 4'd15)) | ((state == DOPPLER_SEARCH) & (step == 3'd1)) | ((state == DELAY_SEARCH) & (step == 3'd1)))
             mask <= 16'd0;
-        else if (mask_read)
-            mask <= mask | (16'd1 << srch_rd_index[3:0]);
+        else if (read_take)
+            mask <= mask | (16'd1 << list_index);
         else if ((state == BEAMS) & (step == 3'd0))
             mask <= best_mask;
         else if (sorting)
-            mask <= mask & ~(16'd1 << lowest);
+            mask <= mask & ~lowest_bit;
     end
 
     always @(posedge clk) begin
@@ -716,9 +835,9 @@ module csi_sequencer #(
     always @(posedge clk) begin
         if ((state == BEAMS) & (step == 3'd5))
             sel_beams <= sorted;
-        if ((state == DOPPLER_SEARCH) & (step == 3'd4))
+        if ((state == DOPPLER_SEARCH) & (step == 3'd5))
             sel_bins <= sorted[7:0];
-        if ((state == DELAY_SEARCH) & (step == 3'd4))
+        if ((state == DELAY_SEARCH) & (step == 3'd5))
             sel_delays <= sorted;
     end
 
@@ -730,8 +849,8 @@ module csi_sequencer #(
     reg         cube_dq;
     reg [7:0]   cube_addr;
 
-    wire dd_y = lane_y_valid & (state == DELAY_DOPPLER);
-    wire dd_e = lane_e_valid & (state == DELAY_DOPPLER);
+    wire dd_y = lane_y_valid & dd_phase;
+    wire dd_e = lane_e_valid & dd_phase;
     wire e_group_first = (e_nest[4:0] == 5'd0);
     wire e_group_last = (e_nest[4] == run_rank2) & (e_nest[3:1] == bp_last) & (e_nest[0] == sub_last);
     wire e_final = e_group_last & (e_nest[9:6] == 4'd15) & (e_nest[5] == dq_last);
@@ -739,7 +858,7 @@ module csi_sequencer #(
     assign dd_done = dd_e & e_final;
 
     always @(posedge clk) begin
-        if ((state == PROJECT) & comb_z_done) begin
+        if (project_phase & comb_z_done) begin
             y_nest <= 10'd0;
             e_nest <= 10'd0;
         end else begin
@@ -795,51 +914,60 @@ module csi_sequencer #(
     end
 
     // pair energies of (tau, dq) in the slot word, then into the Doppler sums
-    reg         doppler_add;
-    reg         doppler_dq;
+    reg         add_in_place;
+    reg         doppler_swap;
+    reg         low_load;
+    reg         high_load;
     reg [255:0] doppler;
 
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : pair_slots
             wire        covered = e_nest[0] ? (slot >= LANES) : (slot < LANES);
-            wire [31:0] energy = e_nest[0] ? second_e[32*slot +: 32] : first_e[32*slot +: 32];
+            wire [31:0] energy = (slot < LANES) ? first_e[32*slot +: 32] : second_e[32*slot +: 32];
 
             always @(posedge clk) begin
                 if (feeding & (feed_s[1:0] == slot))
                     slot_word[32*slot +: 32] <= energy_hold[31:0];
                 else if (dd_e & e_group_first)
-                    slot_word[32*slot +: 32] <= energy;
+                    slot_word[32*slot +: 32] <= first_e[32*slot +: 32];
                 else if (dd_e & covered)
                     slot_word[32*slot +: 32] <= slot_word[32*slot +: 32] + energy;
             end
         end
     endgenerate
 
+    wire sum_ready = dd_e & e_group_last;
+    wire clear_sums = project_phase & comb_z_done;
+
+    // Every load of the sums has its own enable and select flip-flops. The
+    // clear is a load with no select, a cycle after the projection ends.
     always @(posedge clk) begin
-        if (rst)
-            doppler_add <= 1'b0;
-        else
-            doppler_add <= dd_e & e_group_last;
+        if (rst) begin
+            add_in_place <= 1'b0;
+            doppler_swap <= 1'b0;
+            low_load <= 1'b0;
+            high_load <= 1'b0;
+        end else begin
+            add_in_place <= sum_ready & ~dq_last;
+            doppler_swap <= sum_ready & dq_last;
+            low_load <= sum_ready | clear_sums | doppler_feed_next;
+            high_load <= (sum_ready & dq_last) | clear_sums | doppler_feed_next;
+        end
     end
 
-    always @(posedge clk) begin
-        if (dd_e)
-            doppler_dq <= e_nest[5];
-    end
-
-    // four adders serve the eight sums, bins 4 dq to 4 dq + 3 at a time
+    // Four adders serve the eight sums. With eight bins the (tau, dq) groups
+    // alternate between dq 0 and 1, so the halves swap after every sum and the
+    // adders always take slots 0 to 3. The last swap restores bin order.
     wire [127:0] doppler_sum;
 
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : doppler_adders
-            wire [31:0] current = doppler_dq ? doppler[32*slot+128 +: 32] : doppler[32*slot +: 32];
-
-            assign doppler_sum[32*slot +: 32] = current + slot_word[32*slot +: 32];
+            assign doppler_sum[32*slot +: 32] = doppler[32*slot +: 32] + slot_word[32*slot +: 32];
         end
 
         for (slot = 0; slot < 8; slot = slot + 1) begin : doppler_slots
-            wire        slot_dq = (slot >= 4);
             wire [31:0] above;
+            wire [31:0] loaded;
 
             if (slot == 7) begin : top
                 assign above = 32'd0;
@@ -847,13 +975,23 @@ module csi_sequencer #(
                 assign above = doppler[32*slot+32 +: 32];
             end
 
-            always @(posedge clk) begin
-                if ((state == PROJECT) & comb_z_done)
-                    doppler[32*slot +: 32] <= 32'd0;
-                else if (doppler_add & (doppler_dq == slot_dq))
-                    doppler[32*slot +: 32] <= doppler_sum[32*(slot%4) +: 32];
-                else if ((state == DOPPLER_SEARCH) & (step == 3'd1))
-                    doppler[32*slot +: 32] <= above;
+            if (slot < 4) begin : low_half
+                assign loaded = ({32{add_in_place}} & doppler_sum[32*slot +: 32])
+                              | ({32{doppler_swap}} & doppler[32*slot+128 +: 32])
+                              | ({32{doppler_feed}} & above);
+
+                always @(posedge clk) begin
+                    if (low_load)
+                        doppler[32*slot +: 32] <= loaded;
+                end
+            end else begin : high_half
+                assign loaded = ({32{doppler_swap}} & doppler_sum[32*slot-128 +: 32])
+                              | ({32{doppler_feed}} & above);
+
+                always @(posedge clk) begin
+                    if (high_load)
+                        doppler[32*slot +: 32] <= loaded;
+                end
             end
         end
     endgenerate
@@ -887,9 +1025,9 @@ module csi_sequencer #(
         if (feeding)
             sc_addr <= {2'b00, feed_s[7:2]};
         else if (dd_e)
-            sc_addr <= {3'b001, e_nest[9:6], e_nest[5]};
+            sc_addr <= {3'b010, e_nest[9:6], e_nest[5]};
         else
-            sc_addr <= {3'b001, tau_count, delay_micro[0]};
+            sc_addr <= {3'b010, tau_count, delay_micro[0]};
     end
 
     assign sc_wdata = slot_word;
@@ -940,8 +1078,8 @@ module csi_sequencer #(
         own_energy = energy_hold[31:0];
         own_index = {1'b0, feed_s};
         own_pos = {3'b000, read_step};
-        if (state == ENERGY) begin
-            own_clear = (group_read & (read_step == beam_last)) | ((feed_s == 9'd0) & ~feeding);
+        if (energy_phase) begin
+            own_clear = group_last | ((feed_s == 9'd0) & ~feeding);
             own_valid = feeding;
         end else if (state == DOPPLER_SEARCH) begin
             own_clear = (step == 3'd0);
@@ -958,13 +1096,33 @@ module csi_sequencer #(
         end
     end
 
-    wire quantizing = (state == QUANTIZE);
+    // The list port is registered, so the sequencer's own accesses reach the
+    // list a cycle late. The quantizer's port is taken a cycle ahead and
+    // arrives on time.
+    always @(posedge clk) begin
+        if (rst) begin
+            srch_clear <= 1'b0;
+            srch_in_valid <= 1'b0;
+        end else if (quantizing) begin
+            srch_clear <= q_clear_next;
+            srch_in_valid <= q_in_valid_next;
+        end else begin
+            srch_clear <= own_clear;
+            srch_in_valid <= own_valid;
+        end
+    end
 
-    assign srch_clear = quantizing ? q_clear : own_clear;
-    assign srch_in_valid = quantizing ? q_in_valid : own_valid;
-    assign srch_in_energy = quantizing ? q_in_energy : own_energy;
-    assign srch_in_index = quantizing ? q_in_index : own_index;
-    assign srch_rd_pos = quantizing ? q_rd_pos : own_pos;
+    always @(posedge clk) begin
+        if (quantizing) begin
+            srch_in_energy <= q_in_energy;
+            srch_in_index <= q_in_index;
+            srch_rd_pos <= q_rd_pos_next;
+        end else begin
+            srch_in_energy <= own_energy;
+            srch_in_index <= own_index;
+            srch_rd_pos <= own_pos;
+        end
+    end
 
     // coefficient cube port, handed to the quantizer the same way
     assign cc_en = quantizing ? {2{q_cc_en}} : ({2{cube_write}} & {cube_dq, ~cube_dq});
@@ -977,7 +1135,7 @@ module csi_sequencer #(
         if (rst)
             quant_start <= 1'b0;
         else
-            quant_start <= (state == DELAY_SEARCH) & (step == 3'd4);
+            quant_start <= (state == DELAY_SEARCH) & (step == 3'd5);
     end
 
     assign set_n4_log2 = run_n4_log2;
@@ -994,7 +1152,7 @@ module csi_sequencer #(
     reg [2:0] comb_t_count;
     reg [5:0] comb_fr_count;
 
-    assign comb_y_valid = lane_y_valid & (state == PROJECT);
+    assign comb_y_valid = lane_y_valid & project_phase;
     assign comb_bp = comb_bp_count;
     assign comb_t = comb_t_count;
     assign comb_f = comb_fr_count[5:2];
@@ -1018,13 +1176,15 @@ module csi_sequencer #(
     end
 
     // clock enables, held on through reset so gated registers see it
+    // The enables take their own copy of the reset, because the main one reaches the gates only through its wide
+    // buffer tree, after the gates' early clock.
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_gates
-            assign lane_clock_en[lane] = rst | (state == ENERGY) | (state == DELAY_DOPPLER) | ((lane == 0) & (state == PROJECT));
+            assign lane_clock_en[lane] = gate_rst | energy_phase | dd_phase | ((lane == 0) & project_phase);
         end
     endgenerate
 
-    assign comb_clock_en = rst | (state == PROJECT);
-    assign search_clock_en = rst | (state == ENERGY) | (state == DOPPLER_SEARCH) | (state == DELAY_SEARCH) | quantizing;
+    assign comb_clock_en = gate_rst | project_phase;
+    assign search_clock_en = gate_rst | energy_phase | (state == DOPPLER_SEARCH) | (state == DELAY_SEARCH) | quantizing;
 
 endmodule

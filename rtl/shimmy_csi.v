@@ -53,6 +53,17 @@ module shimmy_csi #(
         .rst       (rst)
     );
 
+    // Synchronize the core reset again for the clock-gate enables alone
+    // The gates sit early on the clock tree, and the main reset reaches them only after its own wide buffer tree.
+    wire gate_rst;
+
+    csi_reset_sync u_gate_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst       (gate_rst)
+    );
+
     // AHB-Lite slave, bridge and registers
     wire        fabric_rst;
     wire        irq_core;
@@ -354,17 +365,18 @@ module shimmy_csi #(
     wire [15:0]           sel_delays;
     wire                  q_cc_en;
     wire [7:0]            q_cc_addr;
-    wire                  q_clear;
-    wire                  q_in_valid;
+    wire                  q_clear_next;
+    wire                  q_in_valid_next;
     wire [31:0]           q_in_energy;
     wire [9:0]            q_in_index;
-    wire [4:0]            q_rd_pos;
+    wire [4:0]            q_rd_pos_next;
 
     csi_sequencer #(
         .LANES (LANES)
     ) u_sequencer (
         .clk              (clk),
         .rst              (rst),
+        .gate_rst         (gate_rst),
         .cfg_n4           (cfg_n4),
         .cfg_layout       (cfg_layout),
         .cfg_l4           (cfg_l4),
@@ -439,11 +451,11 @@ module shimmy_csi #(
         .sel_delays       (sel_delays),
         .q_cc_en          (q_cc_en),
         .q_cc_addr        (q_cc_addr),
-        .q_clear          (q_clear),
-        .q_in_valid       (q_in_valid),
+        .q_clear_next     (q_clear_next),
+        .q_in_valid_next  (q_in_valid_next),
         .q_in_energy      (q_in_energy),
         .q_in_index       (q_in_index),
-        .q_rd_pos         (q_rd_pos),
+        .q_rd_pos_next    (q_rd_pos_next),
         .lane_clock_en    (lane_clock_en),
         .comb_clock_en    (comb_clock_en),
         .search_clock_en  (search_clock_en)
@@ -549,40 +561,43 @@ module shimmy_csi #(
     wire        fld_ready;
 
     csi_quantizer u_quantizer (
-        .clk         (clk),
-        .rst         (rst),
-        .start       (quant_start),
-        .done        (quant_done),
-        .cfg_n4_log2 (set_n4_log2),
-        .cfg_layout  (set_layout),
-        .cfg_l4      (set_l4),
-        .cfg_rank2   (set_rank2),
-        .cfg_mv_log2 (set_mv_log2),
-        .cfg_qe2     (set_qe2),
-        .cfg_k0      (set_k0),
-        .sel_group   (sel_group),
-        .sel_beams   (sel_beams),
-        .sel_bins    (sel_bins),
-        .sel_delays  (sel_delays),
-        .seq         (set_seq),
-        .q_cc_en     (q_cc_en),
-        .q_cc_addr   (q_cc_addr),
-        .cc_rdata    (cc_rdata),
-        .q_clear     (q_clear),
-        .q_in_valid  (q_in_valid),
-        .q_in_energy (q_in_energy),
-        .q_in_index  (q_in_index),
-        .q_rd_pos    (q_rd_pos),
-        .rd_energy   (srch_rd_energy),
-        .rd_index    (srch_rd_index),
-        .rd_valid    (srch_rd_valid),
-        .count       (srch_count),
-        .fld_valid   (fld_valid),
-        .fld_bits    (fld_bits),
-        .fld_width   (fld_width),
-        .fld_align   (fld_align),
-        .fld_end     (fld_end),
-        .fld_ready   (fld_ready)
+        .clk             (clk),
+        .rst             (rst),
+        .start           (quant_start),
+        .done            (quant_done),
+        .cfg_n4_log2     (set_n4_log2),
+        .cfg_layout      (set_layout),
+        .cfg_l4          (set_l4),
+        .cfg_rank2       (set_rank2),
+        .cfg_mv_log2     (set_mv_log2),
+        .cfg_qe2         (set_qe2),
+        .cfg_k0          (set_k0),
+        .sel_group       (sel_group),
+        .sel_beams       (sel_beams),
+        .sel_bins        (sel_bins),
+        .sel_delays      (sel_delays),
+        .seq             (set_seq),
+        .q_cc_en         (q_cc_en),
+        .q_cc_addr       (q_cc_addr),
+        .cc_rdata        (cc_rdata),
+        .q_clear         (),
+        .q_in_valid      (),
+        .q_in_energy     (q_in_energy),
+        .q_in_index      (q_in_index),
+        .q_rd_pos        (),
+        .q_clear_next    (q_clear_next),
+        .q_in_valid_next (q_in_valid_next),
+        .q_rd_pos_next   (q_rd_pos_next),
+        .rd_energy       (srch_rd_energy),
+        .rd_index        (srch_rd_index),
+        .rd_valid        (srch_rd_valid),
+        .count           (srch_count),
+        .fld_valid       (fld_valid),
+        .fld_bits        (fld_bits),
+        .fld_width       (fld_width),
+        .fld_align       (fld_align),
+        .fld_end         (fld_end),
+        .fld_ready       (fld_ready)
     );
 
     csi_packer u_packer (
