@@ -253,3 +253,84 @@ place-ci-3: global placement of the three-lane netlist
   ``signoff run --early`` on this database passed lock, placement (taps),
   constrained and exceptions, and failed sdc only on the input delays of the reset
   pins, which are listed as open.
+
+place-4: first placement with repair on the real netlist
+  ``make place`` on the synth-3 netlist (commit 6dd258b flow) removed the 5,041 buffers
+  that ABC had strung into serial chains of up to ten stages, then ran
+  ``repair_design`` and ``repair_timing`` at SS with scan flops, 5% derates and 30 ps of
+  setup uncertainty, in 629 s::
+
+      0* | ... | -1018.269 | -153535.6 | -1203462.1 | 4037 | u_sequencer.group_sum\[17\]_reg/D
+      final | ... | -116.237 | -43921.0 | -149810.8 | 2964 | u_sequencer.group_sum\[33\]_reg/D
+
+  The worst paths began at the sequencer's state register and went through the
+  decode that picks the quantizer's or the sequencer's search port. That decode drove
+  the search list's 1,216-load read select, and slew repair buffered it as a chain of
+  17 BUFx12f in series (280 ps) before the 32-entry read multiplexer and the 34-bit
+  ``group_sum`` add. The lanes failed from the phase register through the twiddle
+  lookup and Booth recoding into the trees (-107.9 ps).
+
+place-5: fanout trees
+  A fanout limit of 24 during ``repair_design`` (and the test ports freed while it
+  runs, so that ``scan_en`` gets a tree instead of one 10,758-pin net) replaced the
+  serial chains by trees. Same netlist and placement otherwise:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - place-4
+       - place-5
+     * - WNS after repair_timing (ps)
+       - -117.6
+       - -62.3
+     * - TNS (ns)
+       - -151.4
+       - -57.5
+     * - Failing endpoints
+       - 2,964
+       - 2,267
+     * - Design area (um2)
+       - 49,637
+       - 49,206
+
+  What was left sat in the lanes' trees, which the RTL change of commit 6ce65d2
+  addresses.
+
+cts-4 and cts-5: the clock tree
+  The first tree (cts-4) clocked the flops between 454.0 and 622.2 ps (mean 501.2 ps)
+  and the clock gates at about 214 ps. Trees built alone with other settings gave:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Leaf clustering
+       - Flop arrival (ps)
+     * - default
+       - 454.0 to 622.2
+     * - default, -balance_levels
+       - 454.0 to 622.2
+     * - 16 sinks within 40 um
+       - 454.0 to 531.0
+     * - 12 sinks within 25 um
+       - 453.7 to 561.6
+
+  With 16 within 40 um (cts-5), setup at SS after repair was -206.5 ps, all of it in
+  the enables of the five clock gates::
+
+      u_comb_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1113.23 1319.69 -206.46 (VIOLATED)
+      lanes[0].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1107.04 1308.48 -201.44 (VIOLATED)
+
+  The gates sit near the root, and their enables took the core reset from its
+  synchronizer through the reset's own wide buffer tree. Commit 6ce65d2 gives the
+  enables a reset synchronizer of their own. Hold was met at both corners after
+  8,058 hold buffers, most of them on the memories' data and address pins.
+
+groute-4 and groute-5: global routing
+  With every layer derated by 0.25, five rip-up passes left 1,611 overflowing gcells,
+  1,202 of them on M6 and 399 on M4, all in a band 20 um wide over the fourth store
+  column (x = 100 to 120 um, y = 80 to 220 um), where the store's read data crosses to
+  the lanes. Derating M4 to M7 by 0.10 instead left 125 after five passes, and the full
+  run (groute-5) ended with no overflow. Repair during global routing was then cut back
+  to slew and capacitance: hold repair with an incremental route after each buffer ran
+  over 30 minutes, and setup repair of the worst path over 10.

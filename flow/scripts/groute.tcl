@@ -74,13 +74,12 @@ require_no_overflow $out/congestion.rpt
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 
-# Repair with global route parasitics
-# Only slew, capacitance and the worst setup path are repaired here. Hold was repaired with margin after the tree,
-# and endpoint-by-endpoint hold repair with a full delay update per buffer took over 30 minutes at this size.
+# Repair slew and capacitance with global route parasitics
+# Timing is repaired after the tree and again from extracted parasitics after detailed routing. Repair here,
+# with an incremental route after each change, took over 30 minutes for hold and over 10 for one setup path.
 report_corners $out/timing_global.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
 puts "route: repair at global route done ([elapsed])"
