@@ -26,6 +26,18 @@ Running the flow
      - Power grid in ``build/flow/pdn/shimmy_csi.odb``
    * - ``make place``
      - Placed, stitched and repaired design in ``build/flow/place/``
+   * - ``make cts``
+     - Clock tree, then setup and hold repair, in ``build/flow/cts/``
+   * - ``make groute``, ``make route``
+     - Global route with slew repair, then detailed route and fill
+   * - ``make finish``
+     - Final database, DEF, netlist, parasitics, GDS and picture in ``build/flow/final/``
+   * - ``make eco``
+     - Timing repair on the routed database, adopted by a second finish
+   * - ``make views``
+     - Hand-off views in ``build/views/``
+   * - ``make signoff``
+     - Everything above, the project's own checks and the sign-off run
    * - ``make ci-flow``
      - Synthesis through global placement with every check strict
    * - ``make check-floorplan``
@@ -81,9 +93,9 @@ tree is built and ``::clock_tree_built`` is set.
    * - Test ports and ``scan_in[7]``/``scan_out[7]`` (``hclk``)
      - half the period of their clock
      - 4000 ps
-   * - ``rst_n``, ``hresetn``
-     - 0 ps, bounded to 1000 ps into registers, no hold
-     - as functional
+   * - ``rst_n`` (``clk``), ``hresetn`` (``hclk``)
+     - half the period of their clock, timed into the first synchronizer stage
+     - 4000 ps
    * - Crossings ``clk`` to ``hclk`` and back
      - bounded to 1000 ps with ``-ignore_clock_latency``, no hold
      - as functional
@@ -93,9 +105,11 @@ Every input has a minimum delay of 0. Every port is driven by
 and 8 ps for hold. Cells and nets are derated by 5% early and late, and the memory,
 which has only a typical view, by 10%.
 
-The reset bound is applied only to paths that end at registers, because
-``hresetn`` also gates ``hreadyout``, ``hresp`` and ``irq`` directly. Those three
-output paths are timed as ordinary ``hclk`` paths.
+The reset pins are timed as ordinary inputs of their own clocks. A bound with
+``set_max_delay`` would have to hold the outside delay as well, and half a period of
+``hclk`` is already longer than the 1000 ps crossing limit. ``hresetn`` also gates
+``hreadyout``, ``hresp`` and ``irq`` directly, and those paths are timed as ordinary
+``hclk`` paths.
 
 Synthesis
 ---------
@@ -107,8 +121,8 @@ then flattened, and cell names keep their unit's instance name as a prefix. Flop
 are named after their register with the suffix ``_reg``.
 
 Mapping uses the SS libraries in LVT and RVT, LVT first, so flops and clock
-buffers are LVT. SLVT is left for repair after the clock tree, and must stay below
-35% of the cells. The adder map is left out. ``DFFHQx4`` is excluded because it has
+buffers are LVT. SLVT is left for timing repair from placement on, and must stay
+below 35% of the cells. The adder map is left out. ``DFFHQx4`` is excluded because it has
 no scan twin, so every flop maps to ``DFFHQNx1``. The synthesis script also writes
 ``synchronizers.txt``, the instance paths of every ``csi_sync`` and
 ``csi_reset_sync``, and ``units.txt``, the unit of each top-level instance.
@@ -252,14 +266,21 @@ Placement
 
 Placement reads both corners (``define_corners slow fast``, with the memory's
 typical view in both) and the platform's wire RC, with clock wires estimated on M5.
-Its steps are:
+From this stage on, repair may also use the SLVT cells, whose masters and libraries
+are added to the database (``REPAIR_VT``). Its steps are:
 
 1. Global placement without the pins, then pin placement against it.
 2. Scan stitching by location.
-3. Timing-driven global placement.
-4. Port buffers and ``repair_design``. ``buffer_ports`` skips the inputs under
-   case analysis, so ``test_mode`` and ``scan_en`` get a buffer of their own first.
-5. Setup repair at the slow corner, then detailed placement and
+3. Global placement again with the chains. The timing-driven mode is off
+   (``PLACE_TIMING_DRIVEN``), because at this size it did not finish.
+4. Removal of the synthesis buffers. ABC strings them into serial chains of up to ten
+   stages, which placement-aware buffering replaces.
+5. Port buffers and ``repair_design`` with a fanout limit of 24 (``MAX_FANOUT``). Without
+   the limit, slew repair strung up to 17 buffers in series on a 1,216-load net.
+   ``buffer_ports`` skips the inputs under case analysis, so ``test_mode`` and
+   ``scan_en`` get a buffer of their own first, and both are freed while repairing
+   so that their nets get trees.
+6. Setup repair at the slow corner, then detailed placement and
    ``check_placement``.
 
 Hold is not repaired here, because it waits for the clock tree.
@@ -268,6 +289,62 @@ The step writes ``timing.rpt`` (WNS and TNS), ``paths.rpt`` (the 20 worst paths 
 each group), ``area.rpt``, ``electrical.rpt``, ``pin_reach.rpt`` (the distance from
 each ``chest_``, ``wt_`` and ``rpt_`` pin to its first or last flops), the DEF and a
 picture (``shimmy_csi.png``) into ``build/flow/place/``.
+
+Clock tree
+----------
+
+The tree is built over the flops and the memories together, on ``BUFx4``,
+``BUFx8`` and ``BUFx12`` in LVT with a ``BUFx12`` root. The builder gives block
+masters a tree of their own, so the memory master is typed as a core cell while the
+tree is built. Leaf clusters hold at most 16 sinks within 40 um
+(``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), which took the spread of flop clock
+arrivals from 168 to 77 ps against the builder's defaults. The SDC is then read again
+with ``::clock_tree_built`` set, so that port budgets follow the mean arrival.
+
+Setup is repaired at both corners with the test ports held at 0, then hold with a
+20 ps margin and the test ports free, so that scan shift paths get hold buffers too.
+Paths that start at ``test_mode`` or ``scan_en`` are false in the flow, since every
+sign-off mode holds both constant. The five clock gates sit near the root, so their
+enables have less time than other paths. They take a copy of the core reset from a
+synchronizer of their own (``u_gate_reset``).
+
+Routing
+-------
+
+Global routing (``make groute``) reads the SDC first, so that the clock nets are
+known, and uses M2 to M7. M2 and M3 are derated by 0.25 and M4 to M7 by 0.10. With
+0.25 everywhere, 1,611 gcells overflowed over the fourth store column, where the
+store's read data crosses to the lanes. The stage stops on any overflow, and then
+repairs only slew and capacitance, since timing repair with an incremental route
+after each change took over half an hour at this size. ASAP7 has no antenna rules.
+
+Detailed routing (``make route``) runs ``detailed_route``, places filler cells and
+connects the supplies. A route with violations is kept and its count is written to
+``build/flow/route/route.rpt``, so that the finish stage and sign-off can judge it.
+
+Finish, ECO and views
+---------------------
+
+``make finish`` writes the final database, DEF and netlist before extraction,
+extracts parasitics with the platform's rules, reports timing at both corners,
+streams the GDS with KLayout from the DEF (with a run-time copy of the layer
+technology whose LEF paths are absolute) and draws the layout picture. The withdrawn
+shape check then runs on the netlist and DEF.
+
+``make eco`` reads the final database and either sign-off's parasitics
+(``ECO_SPEF_DIR``) or its own extraction, repairs what fails, legalizes only new
+and resized cells, rips up every net whose pins changed or moved, routes them again
+and adopts the result through a second finish. ``make views`` writes the abstract,
+netlist, parasitics and constraints, and one timing model per corner in a session of
+its own, since with several corners loaded a model takes the slow clock-to-output
+at the fast corner too.
+
+``make signoff`` builds every result from the committed files, writes the bump feed
+points (``signoff/shimmy_csi.power.toml``, generated by ``flow/checks/bumps.py``
+from the final DEF), runs the project's own checks to the end (clock skew and
+arrival, SLVT share, the scan shift simulation of every chain, the withdrawn shape
+in the final netlist, DEF and GDS, and the four-state reset bench), and then
+``signoff run signoff/shimmy_csi.toml --record``. It fails if any of them fails.
 
 Checks
 ------
