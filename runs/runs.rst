@@ -110,14 +110,51 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 8,058 hold buffers added
      - 49,953 cells and macros
    * - groute-5 (upper layers derated 0.10)
-     - global route
-     - see the record
-     - see the record
-     - see the record
+     - global route; detailed route stopped at 20% to free memory for route-6
+     - -258.2 slow
+     - -285.8
+     - -66.2 slow, -81.2 fast
+     - 0 gcells
+     - 5,167 at 20% of the first pass
+     - as cts-5
+     - as cts-5
+
+   * - synth-6 (commit 6ce65d2 RTL)
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none yet
+     - none yet
+     - 111,223
+     - 15,775
+   * - place-6
+     - placement with repair
+     - -0.3
+     - -0.0003
+     - -14.4 (before the tree)
+     - not routed
+     - not routed
+     - 12,331 scan flops
+     - 49,610 cells and macros
+   * - cts-6
+     - clock tree, setup and hold repair
+     - +0.3 slow, +99.8 fast
+     - 0.0
+     - +29.5 slow, -34.9 fast
+     - not routed
+     - not routed
+     - 14,658 hold buffers added
+     - 50,872 cells and macros
+   * - groute-6
+     - global route with slew repair
+     - -133.6 slow
+     - -29.4
+     - +0.4 slow, -33.2 fast
      - 0 gcells
      - not routed
-     - as cts-5
-     - as cts-5
+     - as cts-6
+     - as cts-6
 
 Run records
 -----------

@@ -13,7 +13,7 @@ set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics, or extract our own
+# Read sign-off's parasitics, else the finish stage's, else extract them
 set spef_dir $::env(ECO_SPEF_DIR)
 if {$spef_dir ne ""} {
     foreach {corner name} {slow SS fast FF} {
@@ -23,6 +23,11 @@ if {$spef_dir ne ""} {
         read_spef -corner $corner $spef
     }
     puts "eco: parasitics from $spef_dir"
+} elseif {[file exists build/flow/final/$design.spef]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner build/flow/final/$design.spef
+    }
+    puts "eco: parasitics from the finish stage"
 } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
