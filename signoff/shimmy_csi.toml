@@ -47,5 +47,5 @@ reason = "state holds one of the 23 codes S_IDLE to S_DRAIN, and no input leads 
 
 [[coverage.exclude]]
 module = "csi_sequencer"
-text = ["else if (rpt_done & ((state == QUANTIZE) | (state == TAIL)))"]
-reason = "rpt_done comes at least one cycle after quant_done, so never in QUANTIZE, and in TAIL it raises finishing, which takes the first branch"
+text = ["else if (rpt_done & (quantizing | (state == TAIL)))"]
+reason = "quantizing is high exactly while state is QUANTIZE, and rpt_done comes at least one cycle after quant_done ends it. In TAIL rpt_done raises finishing, which takes the first branch"
