@@ -14,7 +14,8 @@ CTS_CLUSTER_DIAMETER := 40
 ROUTE_ADJUSTMENT_LOW  := 0.25
 ROUTE_ADJUSTMENT_HIGH := 0.10
 ROUTE_ITERATIONS := 50
-FILL_CELLS      := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# Rows holding SLVT cells need SLVT fillers, since the placer fills each implant with its own flavour
+FILL_CELLS      := $(foreach vt,$(VT_LIST) $(REPAIR_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # Finish and views
 RCX_RULES       := $(PLATFORM)/rcx_patterns.rules

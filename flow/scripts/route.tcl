@@ -20,6 +20,9 @@ detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "route: detailed route done with $violations violations ([elapsed])"
 
+# Save the routed database before fill, which can still fail on a missing filler flavour
+write_db $out/$design.unfilled.odb
+
 # Fill the rows and connect the supplies
 filler_placement $::env(FILL_CELLS)
 set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
