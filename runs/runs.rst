@@ -371,3 +371,35 @@ groute-4 and groute-5: global routing
   run (groute-5) ended with no overflow. Repair during global routing was then cut back
   to slew and capacitance: hold repair with an incremental route after each buffer ran
   over 30 minutes, and setup repair of the worst path over 10.
+
+synth-6 to groute-6: the netlist of commit 6ce65d2
+  The timing changes of commit 6ce65d2 took the cell count from 119,930 to 111,223
+  (lanes 64,518 for three) and placed timing at SS from -62.3 to -0.3 ps, in 319 s::
+
+      final | 17 | 624 | 15 | 1 | 4 | +0.0% | 0.063 | -26600.0 | 0.0 | 0 | u_search.energy\[668\]_reg/D
+
+  At 53% utilization the floorplan is arrangement A with a core of 242.352 by
+  365.040 um (die 246.672 by 369.360 um), 54.2% after the scan swap of 12,331 flops.
+  The tree clocked the flops between 469.0 and 575.0 ps (mean 509.3 ps). Setup
+  repair closed both corners, and hold repair with its 20 ps margin added 14,658
+  buffers and stopped with 34.9 ps missing at FF on the inputs of the z-store memory,
+  whose clock pin is about 90 ps later than the combiner flops that drive it and which
+  asks 50 ps of hold::
+
+      final | 125 | 14658 | 0 | +2.2% | -35.332 | -1357.777 | u_beam_buffer.u_z_high.u_macro/wd_in[2]
+
+  Global routing met no overflow. With its parasitics, SS setup read -133.6 ps
+  (TNS -29.4 ns) and FF hold -33.2 ps, which the ECO round is meant to repair from
+  extracted parasitics.
+
+route-6: detailed routing
+  ``detailed_route`` on 12 threads went from 37,791 violations after the first pass
+  to 6,740, 5,012, 152, 18 and 0, in 4,266 s with a peak of 38.7 GB. The stage then
+  stopped before writing anything::
+
+      [ERROR DPL-0050] No fillers found for SLVTN.
+
+  The filler list named only the LVT and RVT flavours, and timing repair had put SLVT
+  cells in the rows. Commit 11f521b adds the SLVT fillers and writes the routed
+  database before fill. A fill of the groute-6 database with the new list placed
+  1,295,930 fillers and passed ``check_placement``.
