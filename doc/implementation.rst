@@ -173,7 +173,7 @@ the fourth pair, and the lanes fill the south band.
 The choice is printed by the floorplan step and written to
 ``build/flow/floorplan/floorplan.rpt`` with the sizes.
 
-With the current RTL at three lanes (run synth-3 of runs/runs.rst) the figures are these:
+With the current RTL at three lanes (run synth-6 of runs/runs.rst) the figures are these:
 
 .. list-table::
    :header-rows: 1
@@ -181,17 +181,17 @@ With the current RTL at three lanes (run synth-3 of runs/runs.rst) the figures a
    * - Quantity
      - Value
    * - Synthesized cells
-     - 119,930 (15,920 um2), of which the three lanes hold 72,037
+     - 111,223 (15,775 um2), of which the three lanes hold 64,518
    * - Core
-     - 242.784 x 365.040 um (88,626 um2), arrangement A
+     - 242.352 x 365.040 um (88,468 um2), arrangement A
    * - Die
-     - 247.104 x 369.360 um
+     - 246.672 x 369.360 um
    * - Utilization after the scan swap
-     - 54.2% (cells 17,098 um2 and memories 30,899 um2)
+     - 54.2% (cells 17,067 um2 and memories 30,899 um2)
    * - Scan flops
-     - 10,757, with 12 synchronizer flops kept plain
+     - 12,331, with 14 synchronizer flops kept plain
    * - Chains
-     - seven of 1,748 or 1,749 flops on ``clk``, one of 80 on ``hclk``
+     - seven of 1,750 or 1,751 flops on ``clk``, one of 80 on ``hclk``
 
 Rows, taps and pins
 ~~~~~~~~~~~~~~~~~~~

@@ -75,8 +75,8 @@ of the work, takes ceil(256 / LANES) passes over the snapshots.
 
 The first syntheses counted far more cells than planned, because each lane forms 32
 exact 16 x 10 products a cycle in two compressor trees and a square tree. At three
-lanes the design has 119,930 cells (runs/runs.rst, synth-3), so LANES is 3 and the
-planned size is corrected to about 120,000 cells. No logic was added or removed to
+lanes the design has 111,223 cells (runs/runs.rst, synth-6), so LANES is 3 and the
+planned size is corrected to about 110,000 cells. No logic was added or removed to
 reach a size.
 
 Clocks and resets
