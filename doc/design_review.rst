@@ -23,8 +23,9 @@ First review
      - high
      - Two steps through the sorted list: Q bins by energy over all delays, then Mv
        delays over those bins
-     - ``test=extremes`` on the cases basis_mv4q1 and basis_mv1q2, whose generator
-       asserts that the two rules differ; model unit test of the rule
+     - ``test=extremes +part=1`` on the case basis_mv4q1 (and basis_mv1q2 with
+       ``+part=2``, run by hand), whose generator asserts that the two rules differ;
+       model unit test of the rule
    * - Rank 2, L = 4, eight instances: the lanes' second operand is a 10-bit twiddle,
        so nothing can multiply by a 16-bit weight
      - high
@@ -34,7 +35,8 @@ First review
      - high
      - ``wt_last`` ends a set; ``wt_ready`` is low from a complete set until combining
        has read it; combining waits for a set
-     - ``test=overlap`` (next set offered throughout a report), ``test=workload``
+     - ``test=workload`` (each next set offered as soon as the engine takes it, during
+       the report before)
    * - A debug read and an ingest write of the weight macro in one cycle lose one access
      - medium
      - Ingest first, the debug read waits behind AHB wait states
@@ -99,7 +101,7 @@ Second review
      - high
      - Every setting is copied when ``last`` is accepted and kept with the report
        through ``rpt_last``; later writes affect only later reports
-     - ``test=overlap``, ``test=workload``
+     - ``test=workload`` (a report's ``last`` accepted while the one before runs)
    * - After a core reset in mid-stream, the rest of a weight set (no tags) is stored
        from address 0, and the rest of a snapshot stream starts a report
      - high
@@ -111,7 +113,7 @@ Second review
      - medium
      - The address phase is recorded by a flop outside the synchronized reset; wait
        states until that reset ends, then ERROR
-     - ``test=reset_fabric``
+     - ``test=reset_sweep`` (its fabric-reset steps)
    * - An asynchronously asserted reset reaches ready outputs and clock-gate enables
        between clock edges
      - medium
@@ -122,4 +124,4 @@ Second review
      - medium
      - The core side drops a waiting debug read when the synchronized request falls;
        a debug read ends with ERROR if the engine is or becomes busy
-     - ``test=reset_fabric``, ``test=ahb``
+     - ``test=reset_sweep`` (its fabric-reset steps), ``test=ahb``
