@@ -156,6 +156,16 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - as cts-6
      - as cts-6
 
+   * - route-6b (SLVT fillers)
+     - detailed route and fill
+     - see finish-6
+     - see finish-6
+     - see finish-6
+     - 0 gcells
+     - 0
+     - as cts-6, with fill
+     - as cts-6
+
 Run records
 -----------
 
@@ -403,3 +413,16 @@ route-6: detailed routing
   cells in the rows. Commit 11f521b adds the SLVT fillers and writes the routed
   database before fill. A fill of the groute-6 database with the new list placed
   1,295,930 fillers and passed ``check_placement``.
+
+route-6b: detailed routing again, with the SLVT fillers
+  The same database routed again on 14 threads with commit 11f521b. The router took
+  the same path (37,791, 6,740, 5,012, 152, 18, then a long tail of one to eight
+  markers) and ended with no violation after 38 passes, in 4,779 s with a peak of
+  40.2 GB, slower than the 4,266 s of 12 threads. The fill then passed and no net was
+  left open::
+
+      route: detailed route done with 0 violations (4779 s)
+      router_violations 0
+      unrouted_nets 0
+
+  Signal wiring is 1,377,907 um with 1,584,058 vias.
