@@ -107,5 +107,5 @@ close $handle
 exec klayout -zz -rd gds=$out/$design.gds -rd png=$out/$design.png -r $out/picture.py >& $out/klayout_png.log
 puts "finish: picture drawn to $out/$design.png ([elapsed])"
 
-puts [exec cat $out/timing.rpt | head -2]
+puts [exec head -2 $out/timing.rpt]
 puts "finish: done ([elapsed])"
