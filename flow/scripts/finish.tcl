@@ -77,7 +77,7 @@ set handle [open $::env(KLAYOUT_TECH)]
 set technology [read $handle]
 close $handle
 set lefs ""
-foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEF)] {
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(REPAIR_LEFS) $::env(MACRO_LEF)] {
     append lefs "<lef-files>[file normalize $lef]</lef-files>"
 }
 regsub {<lef-files>[^<]*</lef-files>} $technology $lefs technology
