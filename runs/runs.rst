@@ -463,3 +463,14 @@ finish-6: extraction, GDS and the first whole sign-off run
          between the combiner's flops and the first store memory; registers on port
          paths within 118.2 ps of the mean at SS against 30. ``hclk`` skew 5.2 ps.
          Insertion 468.2 ps at SS, 302.9 at FF.
+
+eco-6: timing repair on the routed layout (stopped)
+  ``flow/scripts/eco.tcl`` read the finish-6 database with its extracted parasitics
+  (about 2,837 slew violations before repair), repaired slew on 164 nets, setup to
+  +0.025 ps at SS with 249 cells resized, and hold to -3.2 ps with 1,970 hold buffers
+  (RSZ-0064 left a few endpoints on ``chest_data`` flops), in 506 s, and marked 2,514
+  nets for routing again. Its detailed route walks the whole layout and had reached
+  20 GB at 10% of its first pass while the sign-off run of finish-6 was using most of
+  the rest of the 47 GB, so it was stopped to keep that run alive. The repair figures
+  above are estimates with the changed nets unrouted; the ECO round is still to be run
+  to the end on its own.
