@@ -463,6 +463,10 @@ finish-6: extraction, GDS and the first whole sign-off run
          between the combiner's flops and the first store memory; registers on port
          paths within 118.2 ps of the mean at SS against 30. ``hclk`` skew 5.2 ps.
          Insertion 468.2 ps at SS, 302.9 at FF.
+     * - scan shift simulation (``tb/scan/run_scan.sh``, Icarus, final netlist)
+       - pass: 2,007 shift cycles through all eight chains (seven of 1,750 or 1,751
+         flops on ``clk``, one of 80 on ``hclk``), flush and pattern checked at every
+         ``scan_out`` with the inversions of the ``SDFHx1`` chains counted
 
 eco-6: timing repair on the routed layout (stopped)
   ``flow/scripts/eco.tcl`` read the finish-6 database with its extracted parasitics
