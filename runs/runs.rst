@@ -478,3 +478,14 @@ eco-6: timing repair on the routed layout (stopped)
   the rest of the 47 GB, so it was stopped to keep that run alive. The repair figures
   above are estimates with the changed nets unrouted; the ECO round is still to be run
   to the end on its own.
+
+  On the GDS streamed again with the SLVT LEF, ``signoff run --only lvs,drc`` passed
+  both: LVS traced the metal and vias to the cells' pins (ASAP7 has no device-level
+  deck, and the memories are black boxes), and the DRC deck, run on 185 of the die's
+  925 windows, found nothing beyond the rules that stock blocks also break.
+
+CI after these runs
+  ``.ci/run`` with an empty ``HOME`` on the tree of commit e885725 (the sources CI reads are unchanged since) ended ``11 passed, 0
+  failed``: model, unit benches, memories, fabric, search and quantizer, combiner,
+  lane, the sign-off function checks with mutants, the flow through global placement,
+  the early sign-off on its database, and the checks' faults.
