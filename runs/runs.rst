@@ -485,7 +485,7 @@ eco-6: timing repair on the routed layout (stopped)
   925 windows, found nothing beyond the rules that stock blocks also break.
 
 CI after these runs
-  ``.ci/run`` with an empty ``HOME`` on the tree of commit e885725 (the sources CI reads are unchanged since) ended ``11 passed, 0
+  ``.ci/run`` with an empty ``HOME`` on the tree of commit e885725 (later commits change only records and the pending list) ended ``11 passed, 0
   failed``: model, unit benches, memories, fabric, search and quantizer, combiner,
   lane, the sign-off function checks with mutants, the flow through global placement,
   the early sign-off on its database, and the checks' faults.
