@@ -489,3 +489,16 @@ CI after these runs
   failed``: model, unit benches, memories, fabric, search and quantizer, combiner,
   lane, the sign-off function checks with mutants, the flow through global placement,
   the early sign-off on its database, and the checks' faults.
+
+signoff-6: the whole sign-off run on finish-6
+  ``signoff run signoff/shimmy_csi.toml -j 12 --record`` on the routed build of
+  commit 96ced02's predecessor (the finish-6 layout) took 5,802 s. Passing: design,
+  size, bench, coverage, mutants (29 of 30), gatesim (every run on both netlists),
+  equiv, rtl (32 of 48,221 points on random cycles), placement, grid, macros, power
+  (196.2 mW), corners, parasitics, routing, sdc, constrained, exceptions and goals;
+  structure and crossings with the entries of commit 96ced02, and drc and lvs on the
+  GDS with the SLVT layouts (separate run). Open: slack (setup -84.3 ps at SS, hold
+  -49.2 ps at FF, and one shift path), clocks (port registers 118.2 ps from the mean,
+  clock-pin slew 88.5 ps at TT), ir (VDD 3.56%, VSS 4.36%) and electrical (2,827 pins
+  over the slew limit). Several items failed only on pending rows written before the
+  layout existed; those rows are gone. runs/signoff.csv holds the run's figures.
