@@ -491,8 +491,8 @@ CI after these runs
   the early sign-off on its database, and the checks' faults.
 
 signoff-6: the whole sign-off run on finish-6
-  ``signoff run signoff/shimmy_csi.toml -j 12 --record`` on the routed build of
-  commit 96ced02's predecessor (the finish-6 layout) took 5,802 s. Passing: design,
+  ``signoff run signoff/shimmy_csi.toml -j 12 --record`` on the routed build of the
+  commit 1630bb1 flow (the finish-6 layout) took 5,802 s. Passing: design,
   size, bench, coverage, mutants (29 of 30), gatesim (every run on both netlists),
   equiv, rtl (32 of 48,221 points on random cycles), placement, grid, macros, power
   (196.2 mW), corners, parasitics, routing, sdc, constrained, exceptions and goals;
