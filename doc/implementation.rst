@@ -30,10 +30,10 @@ Running the flow
      - Clock tree, then setup and hold repair, in ``build/flow/cts/``
    * - ``make groute``, ``make route``
      - Global route with slew repair, then detailed route and fill
+   * - ``make eco``
+     - Slew, capacitance, setup and hold repair on the routed database, with an incremental route, in ``build/flow/eco/``
    * - ``make finish``
      - Final database, DEF, netlist, parasitics, GDS and picture in ``build/flow/final/``
-   * - ``make eco``
-     - Timing repair on the routed database, adopted by a second finish
    * - ``make views``
      - Hand-off views in ``build/views/``
    * - ``make signoff``
@@ -250,13 +250,15 @@ Power grid
    * - M8, M9
      - mesh, supply pins on M9
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
    * - M5 over memories
      - straps across the M4 supply stripes
      - 0.12 um
      - 2.16 um
 
-V6 cuts are placed at a pitch of 0.08 um and V8 cuts at 0.114 um, because the
+The M8 and M9 pitch was halved from 21.6 um after the static drop of finish-6 read
+3.56% on VDD and 4.36% on VSS against 3%; the deck limits both layers to 2 um of
+width, so the mesh is made denser rather than wider. V6 cuts are placed at a pitch of 0.08 um and V8 cuts at 0.114 um, because the
 default arrays break the cut spacing rules. ``VDD`` and ``VSS`` of every cell and
 memory are joined by global connections, and the step fails if
 ``check_power_grid`` finds an unconnected shape or any supply pin is left open.
@@ -320,10 +322,20 @@ after each change took over half an hour at this size. ASAP7 has no antenna rule
 
 Detailed routing (``make route``) runs ``detailed_route``, places filler cells and
 connects the supplies. A route with violations is kept and its count is written to
-``build/flow/route/route.rpt``, so that the finish stage and sign-off can judge it.
+``build/flow/route/route.rpt``, so that the ECO round and sign-off can judge it.
 
-Finish, ECO and views
+ECO, finish and views
 ---------------------
+
+``make eco`` is the stage after detailed routing. It extracts the routed database in
+a session of its own (``flow/scripts/extract.tcl``; extraction drops the router's
+patches from the database in memory), or takes sign-off's parasitics from
+``ECO_SPEF_DIR``. ``flow/scripts/eco.tcl`` then reads the routed database afresh,
+repairs slew, capacitance, setup and hold where any of them fails, legalizes only new
+and resized cells, rips up every net whose pins changed or moved, routes them again
+with an incremental global route and ``detailed_route``, and refills the rows. When
+nothing fails it passes the routed database on unchanged. The finish stage reads
+the ECO's database (``FINISH_FROM=route`` skips it).
 
 ``make finish`` writes the final database, DEF and netlist before extraction,
 extracts parasitics with the platform's rules, reports timing at both corners,
@@ -331,10 +343,7 @@ streams the GDS with KLayout from the DEF (with a run-time copy of the layer
 technology whose LEF paths are absolute) and draws the layout picture. The withdrawn
 shape check then runs on the netlist and DEF.
 
-``make eco`` reads the final database and either sign-off's parasitics
-(``ECO_SPEF_DIR``) or its own extraction, repairs what fails, legalizes only new
-and resized cells, rips up every net whose pins changed or moved, routes them again
-and adopts the result through a second finish. ``make views`` writes the abstract,
+``make views`` writes the abstract,
 netlist, parasitics and constraints, and one timing model per corner in a session of
 its own, since with several corners loaded a model takes the slow clock-to-output
 at the fast corner too.

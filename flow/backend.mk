@@ -29,9 +29,9 @@ VIEWS           := build/views
 CLOCK_SKEW_LIMIT := 30
 PORT_SKEW_LIMIT  := 30
 
-# ECO round: parasitics from sign-off when given, else extracted in the session
+# ECO round: parasitics from sign-off when given, else extracted from the routed database
 ECO_SPEF_DIR    ?=
-FINISH_FROM     ?= route
+FINISH_FROM     ?= eco
 
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR FINISH_FROM
@@ -68,6 +68,21 @@ $(ROUTE_OUT): $(BUILD)/route/inputs.md5
 	@grep -h "^route:" $(BUILD)/logs/7_route.log
 route: $(ROUTE_OUT)
 
+# Timing ECO on the routed database: extraction in a session of its own, then repair and an incremental route
+ECO_OUT := $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/eco/inputs.md5: $(ROUTE_OUT) FORCE
+	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
+$(ECO_OUT): $(BUILD)/eco/inputs.md5
+	rm -f $@ $(BUILD)/eco/route.spef
+	if [ -z "$(ECO_SPEF_DIR)" ]; then \
+	    STAGE_DIR=$(BUILD)/eco EXTRACT_FROM=route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/7_extract.log 2>&1 \
+	        || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_extract.log | tail -20; exit 1; }; \
+	fi
+	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco.log | tail -20; exit 1; }
+	test -s $@
+	@grep -h "^eco:" $(BUILD)/logs/7_eco.log; cat $(BUILD)/eco/before.rpt
+eco: $(ECO_OUT)
+
 # Extraction, final reports, GDS and picture
 FINAL_OUT := $(BUILD)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
@@ -79,14 +94,6 @@ $(FINAL_GDS): $(BUILD)/final/inputs.md5
 	$(CHECKS)/withdrawn_shape $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def
 	@grep -h "^finish:" $(BUILD)/logs/8_finish.log; cat $(BUILD)/final/timing.rpt
 finish: $(FINAL_GDS)
-
-# Scripted ECO on the final database, adopted by a second finish when it changed anything
-eco: $(FINAL_GDS)
-	@mkdir -p $(BUILD)/eco $(BUILD)/logs
-	rm -f $(BUILD)/eco/$(DESIGN).odb
-	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/9_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/9_eco.log | tail -20; exit 1; }
-	@grep -h "^eco:" $(BUILD)/logs/9_eco.log
-	if [ -s $(BUILD)/eco/$(DESIGN).odb ]; then $(MAKE) --no-print-directory finish FINISH_FROM=eco; fi
 
 # Hand-off views, in one session for each corner's timing model
 views: $(FINAL_GDS)

@@ -81,20 +81,22 @@ def main():
     pitch = arguments.pitch
     print(f"bumps: die {right - left:.1f} x {top - bottom:.1f} um, {pitch:g} um pitch, {arguments.pad:g} um pads")
 
-    # Lay each rail's bumps on its own grid, the VSS grid shifted by half a pitch both ways
+    # Lay the bumps on a lattice of half the pitch, centred on the die with each pad inside it: VDD takes the even
+    # columns of the even rows and VSS the odd columns of the odd rows, so that each rail's bumps stand one pitch apart.
     failed = False
     sources = {}
+    step = pitch / 2
+    columns = max(1, math.floor((right - left - arguments.pad) / step) + 1)
+    rows = max(1, math.floor((top - bottom - arguments.pad) / step) + 1)
+    x0 = left + (right - left - (columns - 1) * step) / 2
+    y0 = bottom + (top - bottom - (rows - 1) * step) / 2
     for shift, net in enumerate(NETS):
         if not straps[net]:
             print(f"bumps: FAIL {net} has no {LAYER} straps")
             failed = True
             continue
-        margin = pitch / 4
-        offset = margin + shift * pitch / 2
-        columns = max(1, math.floor((right - left - offset - margin) / pitch) + 1)
-        rows = max(1, math.floor((top - bottom - offset - margin) / pitch) + 1)
-        centres = [(left + offset + column * pitch, bottom + offset + row * pitch)
-                   for column in range(columns) for row in range(rows)]
+        centres = [(x0 + column * step, y0 + row * step)
+                   for column in range(shift, columns, 2) for row in range(shift, rows, 2)]
         points, misses, moved = feed_points(straps[net], centres, arguments.pad)
         print(f"bumps: {net} {len(straps[net])} straps, {len(centres)} bumps moved up to {moved:.1f} um onto them, "
               f"{len(points)} feed points")

@@ -1,4 +1,6 @@
-# Shimmy-CSI timing ECO
+# Shimmy-CSI timing ECO on the routed database
+# Repairs slew, capacitance, setup and hold with routed parasitics, reroutes only what changed, and hands the
+# result to the finish stage.
 
 source [file dirname [info script]]/common.tcl
 
@@ -7,13 +9,13 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start}] s"
 }
 
-read_stage final
+read_stage route
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics, else the finish stage's, else extract them
+# Read sign-off's parasitics when given, else those extracted from the routed database in a session of its own
 set spef_dir $::env(ECO_SPEF_DIR)
 if {$spef_dir ne ""} {
     foreach {corner name} {slow SS fast FF} {
@@ -23,19 +25,13 @@ if {$spef_dir ne ""} {
         read_spef -corner $corner $spef
     }
     puts "eco: parasitics from $spef_dir"
-} elseif {[file exists build/flow/final/$design.spef]} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner build/flow/final/$design.spef
-    }
-    puts "eco: parasitics from the finish stage"
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $out/extracted.spef
+    set spef $out/route.spef
+    require {[file exists $spef]} "$spef is missing"
     foreach corner {slow fast} {
-        read_spef -corner $corner $out/extracted.spef
+        read_spef -corner $corner $spef
     }
-    puts "eco: parasitics extracted ([elapsed])"
+    puts "eco: parasitics from $spef"
 }
 
 # Read the constraints after the parasitics
@@ -67,7 +63,8 @@ set before [failing before]
 
 # Do nothing when nothing fails
 if {$before == 0} {
-    puts "eco: nothing to repair, database unchanged"
+    write_stage
+    puts "eco: nothing to repair, routed database passed on unchanged"
     exit
 }
 
@@ -152,8 +149,16 @@ puts "eco: detailed route done with $violations violations ([elapsed])"
 
 # Fill the rows and connect the supplies
 filler_placement $::env(FILL_CELLS)
+set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
+require {!$illegal} "check_placement after fill: $message"
 global_connect
-require {$violations == 0} "$violations routing violations after the ECO (see $out/drc.rpt)"
 
+# Keep a dirty route, as the route stage does, for the finish stage and sign-off to judge
+set handle [open $out/route.rpt w]
+puts $handle "router_violations $violations"
+close $handle
 write_stage
+if {$violations > 0} {
+    puts "eco: WARNING $violations routing violations left after the ECO (see $out/drc.rpt)"
+}
 puts "eco: done ([elapsed])"
