@@ -331,7 +331,10 @@ ECO, finish and views
 a session of its own (``flow/scripts/extract.tcl``; extraction drops the router's
 patches from the database in memory), or takes sign-off's parasitics from
 ``ECO_SPEF_DIR``. ``flow/scripts/eco.tcl`` then reads the routed database afresh,
-repairs slew, capacitance, setup and hold where any of them fails, legalizes only new
+repairs slew, capacitance, setup and hold where any of them fails (hold with a
+margin of 5 ps, ``ECO_HOLD_MARGIN``, against the tree stage's 20 ps, since routed
+parasitics leave only the gap to sign-off's extraction and every buffer is a net to
+route again), legalizes only new
 and resized cells, rips up every net whose pins changed or moved, routes them again
 with an incremental global route and ``detailed_route``, and refills the rows. When
 nothing fails it passes the routed database on unchanged. The finish stage reads

@@ -31,10 +31,11 @@ PORT_SKEW_LIMIT  := 30
 
 # ECO round: parasitics from sign-off when given, else extracted from the routed database
 ECO_SPEF_DIR    ?=
+ECO_HOLD_MARGIN := 5
 FINISH_FROM     ?= eco
 
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
-export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR FINISH_FROM
+export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN FINISH_FROM
 
 .PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final own-checks signoff fault-shell
 
@@ -71,7 +72,7 @@ route: $(ROUTE_OUT)
 # Timing ECO on the routed database: extraction in a session of its own, then repair and an incremental route
 ECO_OUT := $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/inputs.md5: $(ROUTE_OUT) FORCE
-	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
+	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
 $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	rm -f $@ $(BUILD)/eco/route.spef
 	if [ -z "$(ECO_SPEF_DIR)" ]; then \

@@ -502,3 +502,35 @@ signoff-6: the whole sign-off run on finish-6
   clock-pin slew 88.5 ps at TT), ir (VDD 3.56%, VSS 4.36%) and electrical (2,827 pins
   over the slew limit). Several items failed only on pending rows written before the
   layout existed; those rows are gone. runs/signoff.csv holds the run's figures.
+
+probes-7: grid, feed points, shift constraint and memory clocks on the finish-6 layout
+  Four short runs on the finish-6 database, each to settle one change before the
+  rebuild from a clean checkout.
+
+  * IR drop (``ir-probe-7``). The power grid of commit 21ff4c4 (M8 and M9 straps at
+    10.8 um instead of 21.6 um) was built on the finish-6 database in place of the
+    old one (``pdngen -ripup``), the feed points written by the new
+    ``flow/checks/bumps.py`` (one half-pitch lattice centred on the die; before, the
+    east 60 um held no VSS bump), and sign-off's own drop script of the signoff-6
+    run replayed on that database with the same instance powers. The drop fell from
+    3.56% to 2.07% on VDD and from 4.36% to 1.66% on VSS, against 3%. This is a
+    replay on a patched database, not a sign-off verdict; the rebuild judges it.
+  * Shift mode (``sta-probe-7``). With the shift constraints of commit 21ff4c4 on the
+    finish-6 netlist and SPEF at SS, the one path from ``rst_n`` into the bridge's
+    ``hclk`` reset synchronizer (``u_cdc_bridge.u_core_rst_sync.stage1_reg/D``, the
+    only ``hclk`` endpoint that ``rst_n`` reaches) meets its 5 ns bound by 310.1 ps;
+    it missed the 1 ns crossing bound by 3.69 ns in signoff-6. Worst shift-mode setup
+    slack at SS is then +310.1 ps.
+  * Memory clocks (``cts-probe-7``). The tree of cts-6, rebuilt on the place-6
+    database, clocks the memories 14.5 to 106.1 ps after the flop mean (509.3 ps at
+    SS, placement parasitics). Each memory clock pin loads 25 fF, as much as about
+    fifty flops, and the late ones share a leaf ``BUFx8`` with another memory, far
+    from their branch: ``clkbuf_leaf_53_clk_regs`` takes 78 ps from input to pin
+    against about 52 ps for a flop leaf, and its input arrives at 528.9 ps, behind a
+    long-wire buffer that ``-repair_clock_nets`` added. ``-balance_levels`` gave an
+    identical tree (flops 469.0 to 575.0 ps, 967 clock buffers). Moving each memory
+    more than 30 ps late one level up the tree (18 memories onto their leaf driver's
+    input net) made it worse: memories up to 371.6 ps late and flops up to 831.3 ps,
+    since the parent nets are long and now carry 25 fF loads without a buffer. Neither
+    change was kept; a buffer of its own next to each memory's clock pin is the next
+    thing to try.

@@ -102,12 +102,15 @@ proc write_stage {} {
 # Freed, test_mode opens the reset bypass and the clock gates' test pins, whose paths exist only in scan shift at
 # 10 ns, so setup is repaired with both ports held at 0. Hold repair then frees them, so that shift paths get hold
 # buffers too. Paths that start at the two ports are false, since every sign-off mode holds them constant.
-proc repair_setup_then_hold {tns} {
+proc repair_setup_then_hold {tns {hold_margin ""}} {
+    if {$hold_margin eq ""} {
+        set hold_margin $::env(HOLD_MARGIN)
+    }
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $tns
     unset_case_analysis [get_ports test_mode]
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports {test_mode scan_en}]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }

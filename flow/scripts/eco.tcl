@@ -98,7 +98,9 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_AD
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_setup_then_hold 100
+# With routed parasitics the hold margin need only cover the gap to sign-off's extraction (1.3 ps at FF on
+# finish-6), not the 20 ps that the tree stage keeps for routing; each buffer here is a net to route again.
+repair_setup_then_hold 100 $::env(ECO_HOLD_MARGIN)
 puts "eco: repair done ([elapsed])"
 
 # Legalize only new and resized cells
