@@ -300,7 +300,13 @@ The tree is built over the flops and the memories together, on ``BUFx4``,
 masters a tree of their own, so the memory master is typed as a core cell while the
 tree is built. Leaf clusters hold at most 16 sinks within 40 um
 (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), which took the spread of flop clock
-arrivals from 168 to 77 ps against the builder's defaults. The SDC is then read again
+arrivals from 168 to 77 ps against the builder's defaults. A memory's clock pin loads
+25 fF, about as much as fifty flops, and the builder counts it as one sink, so the
+leaves that hold memories run late and slow the flops beside them. Each memory more
+than 30 ps after the flop mean (``MEMORY_CLOCK_LATE``) then takes a ``BUFx12`` of its
+own beside its leaf driver, fed from that driver's input; on the place-6 database this
+took the flops from 469.0-575.0 ps to 469.0-544.6 ps and the memories from +14.5 to
++106.1 ps after the flop mean to +13.4 to +95.9 ps (cts-probe-7). The SDC is then read again
 with ``::clock_tree_built`` set, so that port budgets follow the mean arrival.
 
 Setup is repaired at both corners with the test ports held at 0, then hold with a

@@ -8,6 +8,8 @@ CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(TREE_VT)
 # Smaller leaf clusters took the flop arrival spread from 168 to 77 ps on the placed netlist
 CTS_CLUSTER_SIZE     := 16
 CTS_CLUSTER_DIAMETER := 40
+# A memory clocked later than this after the flop mean gets a clock buffer of its own (ps)
+MEMORY_CLOCK_LATE    := 30
 
 # Routing
 # Global-route derating: 0.25 on all layers overflowed 1,611 gcells over the fourth store column, 0.10 from M4 up left 125
@@ -34,7 +36,7 @@ ECO_SPEF_DIR    ?=
 ECO_HOLD_MARGIN := 5
 FINISH_FROM     ?= eco
 
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN FINISH_FROM
 
 .PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final own-checks signoff fault-shell
@@ -42,7 +44,7 @@ export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LI
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/cts/inputs.md5: $(PLACE_OUT) FORCE
-	$(call stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/common.tcl $(PLACE_OUT) $(SDC_FUNC),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/common.tcl $(PLACE_OUT) $(SDC_FUNC),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(MEMORY_CLOCK_LATE) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(CTS_OUT): $(BUILD)/cts/inputs.md5
 	STAGE_DIR=$(BUILD)/cts $(OPENROAD) $(SCRIPTS)/cts.tcl > $(BUILD)/logs/5_cts.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/5_cts.log | tail -20; exit 1; }
 	test -s $@

@@ -532,5 +532,11 @@ probes-7: grid, feed points, shift constraint and memory clocks on the finish-6 
     more than 30 ps late one level up the tree (18 memories onto their leaf driver's
     input net) made it worse: memories up to 371.6 ps late and flops up to 831.3 ps,
     since the parent nets are long and now carry 25 fF loads without a buffer. Neither
-    change was kept; a buffer of its own next to each memory's clock pin is the next
-    thing to try.
+    change was kept. A ``BUFx12`` of its own for each memory more than 30 ps late,
+    placed beside its leaf driver and fed from that driver's input (16 memories),
+    brought the flops to 469.0 to 544.6 ps (from 575.0, since the flops that shared
+    a leaf with a memory are freed of its load) and the memories to +13.4 to +95.9 ps,
+    the four behind the long-wire buffer (store memories 6, 7, 14 and 15) still 87 to
+    96 ps late. Moving a late memory's buffer up to three levels further up the tree
+    left those four at +93 to +104 ps, since each level up lengthens the wire. The
+    own buffer is now a step of the tree stage (``MEMORY_CLOCK_LATE`` in flow/backend.mk).

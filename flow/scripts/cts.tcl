@@ -42,6 +42,58 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 $memory_master setType BLOCK
 puts "cts: tree built ([elapsed])"
+
+# Give each late memory a clock buffer of its own
+# A memory clock pin loads 25 fF, about fifty flops, and the builder counts it as one sink, so a leaf that holds
+# one or two memories runs 60 to 106 ps after the flop mean and slows the flops beside them. A memory later than
+# MEMORY_CLOCK_LATE takes a buffer of its own beside its leaf driver, fed from that driver's input.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc flop_mean {} {
+    set times {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        set time [get_property $pin arrival_max_rise]
+        if {$time ne "" && [get_property [get_cells -of_objects $pin] ref_name] ne $::env(MACRO)} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set block [ord::get_db_block]
+set mean [flop_mean]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set own 0
+foreach inst [memory_instances] {
+    set iterm [$inst findITerm clk]
+    set late [expr {[get_property [sta::find_pin [$iterm getName]] arrival_max_rise] - $mean}]
+    if {$late <= $::env(MEMORY_CLOCK_LATE)} continue
+    set leaf [$iterm getNet]
+    set driver ""
+    foreach other [$leaf getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    require {$driver ne "" && [$driver findITerm A] ne "NULL"} "[$inst getName]: no clock buffer drives its clock pin"
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_memory_$own"]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_memory_$own"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    puts "cts: [string map {\\ ""} [$inst getName]] [format %.1f $late] ps after the flop mean, own buffer clkbuf_memory_$own"
+    incr own
+}
+global_connect
+for {set index 0} {$index < $own} {incr index} {
+    foreach pin {VDD VSS} {
+        require {[[[$block findInst clkbuf_memory_$index] findITerm $pin] getNet] ne "NULL"} "clkbuf_memory_$index/$pin is not connected"
+    }
+}
+puts "cts: $own memories on buffers of their own"
 detailed_placement
 
 # Report the memory clock arrivals against the core clock's flops
