@@ -515,12 +515,22 @@ probes-7: grid, feed points, shift constraint and memory clocks on the finish-6 
     run replayed on that database with the same instance powers. The drop fell from
     3.56% to 2.07% on VDD and from 4.36% to 1.66% on VSS, against 3%. This is a
     replay on a patched database, not a sign-off verdict; the rebuild judges it.
-  * Shift mode (``sta-probe-7``). With the shift constraints of commit 21ff4c4 on the
-    finish-6 netlist and SPEF at SS, the one path from ``rst_n`` into the bridge's
-    ``hclk`` reset synchronizer (``u_cdc_bridge.u_core_rst_sync.stage1_reg/D``, the
-    only ``hclk`` endpoint that ``rst_n`` reaches) meets its 5 ns bound by 310.1 ps;
-    it missed the 1 ns crossing bound by 3.69 ns in signoff-6. Worst shift-mode setup
-    slack at SS is then +310.1 ps.
+  * Shift mode (``sta-probe-7``). With a 5 ns ``set_max_delay`` from ``rst_n`` to
+    ``hclk`` in the shift constraints (commit 21ff4c4), the one path from ``rst_n``
+    into the bridge's ``hclk`` reset synchronizer
+    (``u_cdc_bridge.u_core_rst_sync.stage1_reg/D``, the only ``hclk`` endpoint that
+    ``rst_n`` reaches) met its bound by 310.1 ps on the finish-6 netlist and SPEF at
+    SS. The early sign-off run of CI on that commit then failed ``sdc``
+    (``limits/shift: set_max_delay: 5 (at most 1)``): the specification bounds every
+    crossing to 1 ns. A false path in its place passed ``sdc`` but failed
+    ``constrained`` (``crossings/shift: clk to hclk: no bound on the paths to
+    u_cdc_bridge.u_core_rst_sync.stage1_reg/D``). Both were dropped; the shift
+    constraints are again those of signoff-6 and the path stays a miss of -3.69 ns.
+    The cause is in the RTL: in scan test ``csi_reset_sync`` bypasses its flops, so
+    the core reset that the bridge synchronizes into ``hclk`` is ``rst_n`` itself,
+    which the tester drives 4 ns into the 10 ns period. Feeding the bridge's
+    synchronizer from the second stage of ``u_core_reset`` instead of its bypassed
+    output would make the crossing start at a ``clk`` flop, as every other one does.
   * Memory clocks (``cts-probe-7``). The tree of cts-6, rebuilt on the place-6
     database, clocks the memories 14.5 to 106.1 ps after the flop mean (509.3 ps at
     SS, placement parasitics). Each memory clock pin loads 25 fF, as much as about

@@ -71,10 +71,6 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # Same bound from the fabric side.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# rst_n is timed to clk with the tester's 4 ns, and reaches hclk only at the first stage of the bridge's two-flop
-# reset synchronizer, which samples it at any phase. The clk-to-hclk bound of 1 ns cannot hold a 4 ns input delay,
-# so this one crossing is bounded to half a tester period, input delay included, which keeps it within one shift cycle.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
 # No hold check across the unrelated clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Same from the fabric side.
