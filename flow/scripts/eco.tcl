@@ -144,8 +144,29 @@ foreach net [$block getNets] {
 puts "eco: $changed nets to route again"
 
 # Route the changes
+# The router can stop with DRT-1231 on a pin near the changes that has lost its access point, on a net that was
+# not touched (lanes[2].u_lane/u_real_tree.staged[45]_reg/D, 20 minutes into the first ECO route of the clean
+# rebuild). The wires of each such pin's net are then destroyed as well, the net is given new guides, and the
+# route is run again, at most four times.
 global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion
-detailed_route -output_drc $out/drc.rpt -verbose 1
+set attempt 0
+while {[catch {tee -variable route_log {detailed_route -output_drc $out/drc.rpt -verbose 1}} message]} {
+    incr attempt
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    require {$attempt <= 4 && [llength $pins] > 0} "detailed route stopped: $message"
+    global_route -start_incremental
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        require {$inst ne "NULL"} "no instance for the pin $pin"
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: $pin has no access point, [$net getName] ripped up (attempt $attempt)"
+    }
+    global_route -end_incremental -congestion_report_file $out/congestion_$attempt.rpt -allow_congestion
+}
 set violations [drt::detailed_route_num_drvs]
 puts "eco: detailed route done with $violations violations ([elapsed])"
 
