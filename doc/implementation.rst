@@ -344,7 +344,11 @@ route again), legalizes only new
 and resized cells, rips up every net whose pins changed or moved, routes them again
 with an incremental global route and ``detailed_route``, and refills the rows. When
 nothing fails it passes the routed database on unchanged. The finish stage reads
-the ECO's database (``FINISH_FROM=route`` skips it).
+the routed database by default; ``make finish FINISH_FROM=eco`` adopts the ECO's.
+The ECO is not yet part of ``make signoff``: in the clean rebuild its detailed
+route stopped with DRT-1231 on a pin that had lost its access point, and the second
+attempt, after the rip-up of that pin's net, began again from about 40,000
+violations, as many as a full route (runs/runs.rst, eco-7).
 
 ``make finish`` writes the final database, DEF and netlist before extraction,
 extracts parasitics with the platform's rules, reports timing at both corners,

@@ -34,7 +34,9 @@ PORT_SKEW_LIMIT  := 30
 # ECO round: parasitics from sign-off when given, else extracted from the routed database
 ECO_SPEF_DIR    ?=
 ECO_HOLD_MARGIN := 5
-FINISH_FROM     ?= eco
+# The finish stage reads the routed database. The ECO's detailed route stopped twice on DRT-1231 in the clean
+# rebuild, so it is not yet part of make signoff: make eco, then make finish FINISH_FROM=eco.
+FINISH_FROM     ?= route
 
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN FINISH_FROM
