@@ -41,7 +41,7 @@ FINISH_FROM     ?= route
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN FINISH_FROM
 
-.PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final own-checks signoff fault-shell
+.PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
 
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
@@ -134,9 +134,13 @@ check-backend: check-clocks check-vt scan-sim
 withdrawn-final: $(FINAL_GDS)
 	$(CHECKS)/withdrawn_shape $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(FINAL_GDS)
 
-# Project checks beside sign-off: clocks, SLVT share, scan shift, withdrawn shape, four-state reset
-own-checks: check-clocks check-vt scan-sim withdrawn-final
+# Four-state reset bench and the unit benches
+reset-sim:
 	tb/run_unit.sh
+
+# Project checks beside sign-off: clocks, SLVT share, scan shift, withdrawn shape, four-state reset
+# Each is a target of its own, so that make -k runs every one of them when another fails.
+own-checks: check-clocks check-vt scan-sim withdrawn-final reset-sim
 
 # Every result from the committed files, then the sign-off verdict
 # The own checks run to the end even when one fails, and any failure fails the target after sign-off has run.

@@ -166,6 +166,61 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - as cts-6, with fill
      - as cts-6
 
+   * - place-7 (clean checkout, commit 86b6031 flow)
+     - placement with repair
+     - -0.3
+     - -0.0003
+     - -14.4 (before the tree)
+     - not routed
+     - not routed
+     - 111,223 synthesized, 12,331 scan flops
+     - 49,610 cells and macros
+   * - cts-7 (memories on buffers of their own)
+     - clock tree, setup and hold repair
+     - +0.3 slow, +99.8 fast
+     - 0.0
+     - +29.5 slow, -13.0 fast
+     - not routed
+     - not routed
+     - 14,008 hold buffers added
+     - 50,828 cells and macros
+   * - groute-7
+     - global route with slew repair
+     - -85.6 slow
+     - -24.2
+     - -0.7 slow, -31.1 fast
+     - 0 gcells
+     - not routed
+     - as cts-7
+     - as cts-7
+   * - route-7
+     - detailed route and fill
+     - -77.3 slow (extracted)
+     - see eco-7
+     - -10.9 slow, -53.6 fast (extracted)
+     - 0 gcells
+     - 0
+     - as cts-7, with fill
+     - as cts-7
+   * - eco-7 (twice)
+     - repair done; detailed route stopped on DRT-1231, then stopped by hand
+     - +0.1 estimated
+     - not reached
+     - -6.3 estimated, at the 5 ps margin
+     - not reached
+     - 614 after two passes
+     - 250 slew and 560 hold buffers
+     - not kept
+   * - finish-7 (from route-7)
+     - extraction, GDS, picture, views
+     - -77.3 slow
+     - -20.4
+     - -10.9 slow, -53.6 fast
+     - 0 gcells
+     - 0
+     - 136,247 placed
+     - 51,027 cells and macros
+
 Run records
 -----------
 
@@ -550,3 +605,100 @@ probes-7: grid, feed points, shift constraint and memory clocks on the finish-6 
     96 ps late. Moving a late memory's buffer up to three levels further up the tree
     left those four at +93 to +104 ps, since each level up lengthens the wire. The
     own buffer is now a step of the tree stage (``MEMORY_CLOCK_LATE`` in flow/backend.mk).
+
+clean-7: make signoff from a clean checkout
+  A fresh clone with an empty ``build/`` (a link to an empty folder), ``make signoff
+  THREADS=12``. A first start on commit 1abf425 was stopped during synthesis to take
+  in the memory clock buffers; the run proper started at 08:02 on commit 86b6031 in an
+  emptied ``build/``. The stages, each with the commit its scripts came from:
+
+  * synth-7, place-7, cts-7, groute-7 and route-7 ran from commit 86b6031. Synthesis
+    gave the 111,223 cells of synth-6, and placement the same slack (WNS -0.3 ps) in
+    325 s. The tree gave 16 memories a buffer of their own and ended at +0.3 ps of
+    setup at SS and -13.0 ps of hold at FF (TNS -124.1 ps, against -1,290 ps in cts-6)
+    with 14,008 hold buffers (650 fewer) in 649 s. Global routing left no congested
+    gcell and -85.6 ps at SS after its slew repair (-133.6 ps in groute-6), in 633 s.
+    Detailed routing ended with no violation and no open net after 3,676 s::
+
+        route: detailed route done with 0 violations (3676 s)
+        router_violations 0
+        unrouted_nets 0
+
+  * eco-7, first attempt (commit 86b6031 scripts). Extraction of the routed database
+    gave SS setup -77.3 ps, SS hold -10.9 ps, FF hold -53.6 ps and 2,569 slew
+    violations. Repair: 250 buffers on 155 nets for slew, 210 cells resized for setup
+    (+0.145 ps estimated), 560 hold buffers at the 5 ps margin (-6.3 ps left, RSZ-0064),
+    1,069 nets to route again. The detailed route fell from 9,835 to 614 violations in
+    two passes, then stopped::
+
+        [ERROR DRT-1231] Pin lanes\[2\].u_lane/u_real_tree.staged\[45\]_reg/D does not have access point
+
+    The pin's net had not been touched by the ECO.
+  * eco-7, second attempt (commit 2406614 scripts: the route runs under ``tee``, and on
+    DRT-1231 the named pins' nets are ripped up and routed again). The repair gave the
+    same figures and the route stopped on the same pin after the same two passes; the
+    script ripped up ``lanes[2].u_lane/u_real_tree.levels[2].groups[1].bits[12].u_adder.sum``
+    and routed again, but the new route began from 39,919 violations, about as many as
+    the first pass of a full route (38,203 in route-7). It was stopped by hand about
+    25 minutes in, since a full route and the sign-off run after it would not have
+    ended within the session. The ECO is not part of ``make signoff`` from commit
+    645d2f1 on, which finishes from the routed database by default.
+  * finish-7 onwards ran from commit 645d2f1 in the same checkout, with every earlier
+    stage taken from its saved database (their inputs were unchanged). Commits
+    9b581a5, 2406614 and 645d2f1 change only the shift constraints (read by no flow
+    stage), the ECO script, the finish stage's default input and records.
+
+finish-7, own checks and signoff-7
+  ``make finish`` (198 s) extracted the routed database and streamed the GDS; with
+  the flow's extraction::
+
+      slow  setup wns    -77.3 ps  tns   -20401.8 ps  hold wns    -10.9 ps  tns      -46.7 ps
+      fast  setup wns    144.4 ps  tns        0.0 ps  hold wns    -53.6 ps  tns    -4712.5 ps
+
+  The worst slew, 2.45 ns at FF, is on a single ``TIELOx1`` net of 371 pins in lane 0
+  (``_41231_``, from ``_81044_``); repair does not buffer tie nets, so the flow needs
+  ``repair_tie_fanout``. The bump list came out at 110 VDD and 105 VSS feed points,
+  ``make views`` wrote the abstract, netlist, parasitics, both SDC files and one
+  timing model per corner, and the project's checks gave:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Check
+       - Result
+     * - withdrawn shape in the final netlist, DEF and GDS
+       - pass
+     * - SLVT share
+       - pass: 567 of 136,247 logic cells (0.4%)
+     * - scan shift simulation, final netlist
+       - pass: 2,007 shift cycles through all eight chains
+     * - clock skew and port-register arrival
+       - fail: ``clk`` skew 158.2 ps at SS, 120.4 at FF, 133.9 at TT against 30 ps (the
+         combiner's flops against the first store memory, clocked at 582.0 ps); port
+         registers within 98.9 ps of the mean at SS; insertion 464.9 ps at SS
+     * - four-state reset bench and unit benches (``tb/run_unit.sh``)
+       - not run by the make: its recipe sat on ``own-checks``, which ``make -k``
+         skips once a prerequisite fails; run by hand in the same checkout right
+         after: ``XCHECK PASS``, ``UNIT PASS`` (10 s). It is a target of its own
+         (``reset-sim``) from the next commit on.
+
+  ``signoff run signoff/shimmy_csi.toml -j 12 --record`` then took 4,818 s of the
+  make's time and ended::
+
+      SIGNOFF FAIL shimmy_csi (not signed off): 23 passed; failed: ir; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  ``ir`` failed only on its pending row: the drop itself passed at 2.12% on VDD
+  (14.8 mV in lane 0) and 1.76% on VSS (12.3 mV), against 3.56% and 4.36% in
+  signoff-6, so the row is gone. DRC (on 185 of 925 windows), LVS, grid, macros,
+  power (196.4 mW), sdc, constrained, exceptions, routing, parasitics and corners
+  passed, with design, bench, coverage, mutants (29 of 30), gatesim, equiv, rtl,
+  structure and crossings. ``lock`` was not applicable in the clone, which has no
+  lock beside it; ``signoff run --only lock`` in the working checkout passes. Open:
+  setup -77.3 ps at SS (922 endpoints, lanes' compressor trees and the search list),
+  hold -54.0 ps at FF (339 endpoints), the shift-mode ``rst_n`` path (-3.68 ns), port
+  registers 98.9 ps from the mean at SS, clock-pin slew 93.6 ps at TT on 19 pins, and
+  2,566 slew violations at SS. runs/signoff.csv holds the run's figures.
+
+CI after these runs
+  ``.ci/run`` with an empty ``HOME`` on commit 645d2f1 ended ``11 passed, 0 failed``
+  in 1,341 s.

@@ -99,6 +99,15 @@ puts $handle {import pya
 view = pya.LayoutView()
 view.load_layout(gds, 0)
 view.max_hier()
+# Show only M2 to M7 and their vias (GDS layers 20 to 75): the cells' base layers and the M8 and M9 supply mesh
+# would cover the whole core
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    if not 20 <= properties.source_layer <= 75:
+        properties.visible = False
+        view.set_layer_properties(layers, properties)
+    layers.next()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(png, 1600, 2400)
