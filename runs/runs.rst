@@ -699,6 +699,9 @@ finish-7, own checks and signoff-7
   registers 98.9 ps from the mean at SS, clock-pin slew 93.6 ps at TT on 19 pins, and
   2,566 slew violations at SS. runs/signoff.csv holds the run's figures.
 
+  After the pending row for ``ir`` was removed (commit d20a441), ``signoff run --only
+  ir`` on the same build passed both rails (1,027 s).
+
 CI after these runs
   ``.ci/run`` with an empty ``HOME`` on commit 645d2f1 ended ``11 passed, 0 failed``
   in 1,341 s.
