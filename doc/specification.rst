@@ -107,7 +107,10 @@ enable sees a reset edge between clock edges. ``chest_ready``, ``wt_ready`` and
 ``rpt_valid`` are flops cleared by the synchronized reset, so they fall within three
 cycles of ``rst_n`` and are low whenever the logic behind them is in reset. Every
 clock-gate enable is ORed with its domain's synchronized reset, so gated registers see
-the reset. In test mode the reset synchronizers are bypassed by the reset pins.
+the reset. In test mode the reset synchronizers are bypassed by the reset pins. The
+bridge's ``hclk`` synchronizer takes the second flop of the core reset synchronizer in
+every mode, never the bypassed reset, so that no path from a ``clk`` port reaches ``hclk``
+logic without a flop in between.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~

@@ -10,12 +10,20 @@ CTS_CLUSTER_SIZE     := 16
 CTS_CLUSTER_DIAMETER := 40
 # A memory clocked later than this after the flop mean gets a clock buffer of its own (ps)
 MEMORY_CLOCK_LATE    := 30
+# A leaf sink farther than this from its driver moves to a buffer of its own group (um)
+LEAF_REACH           := 45
+# A register on a port path clocked further than this from the mean of such registers moves to a leaf nearer the
+# mean (ps), at most PORT_LEAF_ADD of them a leaf
+PORT_CLOCK_OFF       := 25
+PORT_LEAF_ADD        := 4
 
 # Routing
 # Global-route derating: 0.25 on all layers overflowed 1,611 gcells over the fourth store column, 0.10 from M4 up left 125
 ROUTE_ADJUSTMENT_LOW  := 0.25
 ROUTE_ADJUSTMENT_HIGH := 0.10
 ROUTE_ITERATIONS := 50
+# Hold margin of the repair at global route (ps)
+GROUTE_HOLD_MARGIN := 10
 # Rows holding SLVT cells need SLVT fillers, since the placer fills each implant with its own flavour
 FILL_CELLS      := $(foreach vt,$(VT_LIST) $(REPAIR_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -38,7 +46,7 @@ ECO_HOLD_MARGIN := 5
 # rebuild, so it is not yet part of make signoff: make eco, then make finish FINISH_FROM=eco.
 FINISH_FROM     ?= route
 
-export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE LEAF_REACH PORT_CLOCK_OFF PORT_LEAF_ADD GROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN FINISH_FROM
 
 .PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
@@ -46,7 +54,7 @@ export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LI
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
 $(BUILD)/cts/inputs.md5: $(PLACE_OUT) FORCE
-	$(call stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/common.tcl $(PLACE_OUT) $(SDC_FUNC),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(MEMORY_CLOCK_LATE) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,cts,$(SCRIPTS)/cts.tcl $(SCRIPTS)/common.tcl $(PLACE_OUT) $(SDC_FUNC),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(MEMORY_CLOCK_LATE) $(LEAF_REACH) $(PORT_CLOCK_OFF) $(PORT_LEAF_ADD) $(CLOCK_WIRE_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
 $(CTS_OUT): $(BUILD)/cts/inputs.md5
 	STAGE_DIR=$(BUILD)/cts $(OPENROAD) $(SCRIPTS)/cts.tcl > $(BUILD)/logs/5_cts.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/5_cts.log | tail -20; exit 1; }
 	test -s $@
@@ -56,7 +64,7 @@ cts: $(CTS_OUT)
 # Global route, repair and antennas
 GROUTE_OUT := $(BUILD)/groute/$(DESIGN).odb
 $(BUILD)/groute/inputs.md5: $(CTS_OUT) FORCE
-	$(call stamp,groute,$(SCRIPTS)/groute.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_ITERATIONS))
+	$(call stamp,groute,$(SCRIPTS)/groute.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_ITERATIONS) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(GROUTE_HOLD_MARGIN) $(LEAF_REACH) $(PORT_CLOCK_OFF) $(PORT_LEAF_ADD))
 $(GROUTE_OUT): $(BUILD)/groute/inputs.md5
 	STAGE_DIR=$(BUILD)/groute $(OPENROAD) $(SCRIPTS)/groute.tcl > $(BUILD)/logs/6_groute.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/6_groute.log | tail -20; exit 1; }
 	test -s $@

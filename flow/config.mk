@@ -64,6 +64,10 @@ PLACE_DENSITY     := 0.60
 PLACE_TIMING_DRIVEN := 0
 # Repair builds trees for wide nets above this fanout, where slew repair alone strings buffers in series
 MAX_FANOUT        := 24
+# Slew and capacitance repair aims this many percent under the limits: at 0, a buffer on 24 pins spread over
+# 85 um met the 320 ps limit at its output and reached 513 ps at its farthest load (place-7)
+SLEW_MARGIN       := 20
+CAP_MARGIN        := 20
 SETUP_MARGIN      := 0
 HOLD_MARGIN       := 20
 CLOCK_WIRE_LAYER  := M5

@@ -43,7 +43,11 @@ module csi_ahb_slave (
         .clk       (hclk),
         .rst_n_in  (hresetn),
         .test_mode (test_mode),
-        .rst       (fabric_rst)
+        .rst       (fabric_rst),
+        // Only the bypassed reset is used here
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_sync  ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     csi_sync u_irq_sync (

@@ -13,6 +13,7 @@ module csi_cdc_bridge (
 
     input         clk,
     input         rst,
+    input         rst_sync,
     output        rf_req,
     output        rf_write,
     output [9:0]  rf_addr,
@@ -45,9 +46,10 @@ module csi_cdc_bridge (
         .q   (core_ack)
     );
 
+    // The registered core reset, which carries no test-mode bypass
     csi_sync u_core_rst_sync (
         .clk (hclk),
-        .d   (rst),
+        .d   (rst_sync),
         .q   (core_rst_seen)
     );
 

@@ -4,7 +4,8 @@ module csi_reset_sync (
     input  clk,
     input  rst_n_in,
     input  test_mode,
-    output rst
+    output rst,
+    output rst_sync
 );
 
     reg stage1;
@@ -19,5 +20,9 @@ module csi_reset_sync (
 
     // Bypass the flops in scan test
     assign rst = test_mode ? ~rst_n_in : stage2;
+
+    // The registered reset alone, for logic in another clock domain: it never carries the bypass, so a crossing
+    // from it starts at a flop in every mode
+    assign rst_sync = stage2;
 
 endmodule

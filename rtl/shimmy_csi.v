@@ -44,13 +44,17 @@ module shimmy_csi #(
     assign scan_out = 8'd0;
 
     // core reset
+    // The bridge takes the registered reset into hclk: the bypassed one would carry rst_n through to the hclk
+    // synchronizer in test mode, a path of the clk port's input budget with no flop on it.
     wire rst;
+    wire rst_sync;
 
     csi_reset_sync u_core_reset (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (rst),
+        .rst_sync  (rst_sync)
     );
 
     // Synchronize the core reset again for the clock-gate enables alone
@@ -61,7 +65,11 @@ module shimmy_csi #(
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst       (gate_rst)
+        .rst       (gate_rst),
+        // Only the bypassed reset is used here
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_sync  ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     // AHB-Lite slave, bridge and registers
@@ -121,6 +129,7 @@ module shimmy_csi #(
         .bus_err    (bus_err),
         .clk        (clk),
         .rst        (rst),
+        .rst_sync   (rst_sync),
         .rf_req     (rf_req),
         .rf_write   (rf_write),
         .rf_addr    (rf_addr),

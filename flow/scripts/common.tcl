@@ -114,3 +114,167 @@ proc repair_setup_then_hold {tns {hold_margin ""}} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# Clock tree edits after the builder
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match BUFx* [[$inst getMaster] getName]] && [$inst findITerm A] ne "NULL"} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+# The net above a clock net's chain of buffers: the clock port's net or a clock gate's output
+proc clock_source {net} {
+    while {[set driver [clock_driver $net]] ne ""} {
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+proc clock_leaves {} {
+    set leaves {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_driver $net]
+        if {$driver eq "" || [llength [clock_sinks $net]] == 0} continue
+        lappend leaves [list $net $driver]
+    }
+    return $leaves
+}
+
+proc port_registers {} {
+    set clk_regs {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+        dict set clk_regs [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk hclk}} {
+            lappend inputs $port
+        }
+    }
+    set found {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $clk_regs $name]} {
+                dict set found $name 1
+            }
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path startpoint]
+        if {![get_property $pin is_port]} {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $clk_regs $name]} {
+                dict set found $name 1
+            }
+        }
+    }
+    set registers {}
+    foreach name [dict keys $found] {
+        if {[regexp {^(SDF|DFF)} [get_property [get_cells $name] ref_name]]} {
+            lappend registers $name
+        }
+    }
+    return $registers
+}
+proc clock_arrival {iterm} {
+    return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+}
+
+# Move port registers far from the mean arrival onto a leaf near it
+# Input and output budgets are taken at the mean clock arrival of the registers on port paths. One that the tree
+# clocks more than PORT_CLOCK_OFF away takes its clock from the nearest leaf whose sinks arrive within a third of
+# that of the mean, within LEAF_REACH of it and of the same clock gate, with at most PORT_LEAF_ADD such moves a
+# leaf. estimate is the command that updates the parasitics after the moves.
+proc balance_port_registers {estimate} {
+    set port_regs {}
+    foreach name [port_registers] {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+            set inst [$::block findInst $name]
+        }
+        require {$inst ne "NULL"} "port register $name not found"
+        lappend port_regs $inst
+    }
+    set limit $::env(PORT_CLOCK_OFF)
+    for {set round 1} {$round <= 2} {incr round} {
+        set times {}
+        foreach inst $port_regs {
+            set time [clock_arrival [$inst findITerm CLK]]
+            require {$time ne ""} "[$inst getName]: no clock arrival"
+            lappend times $time
+        }
+        set port_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set candidates {}
+        foreach leaf [clock_leaves] {
+            lassign $leaf net driver
+            set sinks [clock_sinks $net]
+            set total 0.0
+            set count 0
+            foreach iterm $sinks {
+                set time [clock_arrival $iterm]
+                if {$time ne ""} {
+                    set total [expr {$total + $time}]
+                    incr count
+                }
+            }
+            if {$count == 0} continue
+            set mean_here [expr {$total / $count}]
+            if {abs($mean_here - $port_mean) <= $limit / 3.0} {
+                lappend candidates [list $net [clock_source $net] {*}[$driver getLocation]]
+            }
+        }
+        set moved 0
+        set added [dict create]
+        foreach inst $port_regs {
+            set name [string map {\\ ""} [$inst getName]]
+            set time [clock_arrival [$inst findITerm CLK]]
+            if {abs($time - $port_mean) <= $limit} continue
+            lassign [$inst getLocation] x y
+            set source [clock_source [[$inst findITerm CLK] getNet]]
+            set best ""
+            set best_distance 0
+            foreach candidate $candidates {
+                lassign $candidate net candidate_source cx cy
+                if {$candidate_source ne $source || $net eq [[$inst findITerm CLK] getNet]} continue
+                if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $::env(PORT_LEAF_ADD)} continue
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance > $::env(LEAF_REACH) * $::dbu} continue
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                puts "clock: $name [format %+.1f [expr {$time - $port_mean}]] ps from the port mean, no leaf to take"
+                continue
+            }
+            set iterm [$inst findITerm CLK]
+            set old [[$iterm getNet] getName]
+            $iterm disconnect
+            $iterm connect $best
+            dict incr added [$best getName]
+            puts [format "clock: %s %+.1f ps from the port mean, %s -> %s (%.1f um)" $name [expr {$time - $port_mean}] $old [$best getName] [expr {$best_distance / double($::dbu)}]]
+            incr moved
+        }
+        puts "clock: round $round, [llength $port_regs] port registers, mean [format %.1f $port_mean] ps, $moved moved"
+        {*}$estimate
+        if {$moved == 0} break
+    }
+}

@@ -94,7 +94,56 @@ for {set index 0} {$index < $own} {incr index} {
     }
 }
 puts "cts: $own memories on buffers of their own"
+
+# Split leaves whose sinks lie far from their driver
+# The clustering can leave a leaf with sinks over 120 um apart: on one gated leaf of 16 flops the far six had 104 ps
+# of clock slew at SS. Sinks farther than LEAF_REACH from the driver move to a new buffer of the driver's master at
+# their centroid, fed from the driver's input. Only flops move, and only where two or more of a leaf's four or
+# more sinks are that far.
+set dbu [$block getDefUnits]
+set reach [expr {$::env(LEAF_REACH) * $dbu}]
+set split 0
+foreach leaf [clock_leaves] {
+    lassign $leaf net driver
+    lassign [$driver getLocation] dx dy
+    set sinks [clock_sinks $net]
+    set far {}
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+            lappend far $iterm
+        }
+    }
+    if {[llength $sinks] < 4 || [llength $far] < 2} continue
+    set sx 0
+    set sy 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
+    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block "clknet_split_$split"]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    puts "cts: [$net getName]: [llength $far] of [expr {[llength [clock_sinks $net]] + [llength $far]}] sinks beyond $::env(LEAF_REACH) um, moved to clkbuf_split_$split"
+    incr split
+}
+puts "cts: $split leaves split"
+global_connect
 detailed_placement
+
+estimate_parasitics -placement
+balance_port_registers {estimate_parasitics -placement}
 
 # Report the memory clock arrivals against the core clock's flops
 set_propagated_clock [all_clocks]

@@ -74,12 +74,24 @@ require_no_overflow $out/congestion.rpt
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 
-# Repair slew and capacitance with global route parasitics
-# Timing is repaired after the tree and again from extracted parasitics after detailed routing. Repair here,
-# with an incremental route after each change, took over 30 minutes for hold and over 10 for one setup path.
+# Repair slew, capacitance, setup and hold with global route parasitics
+# Setup read about 100 ps worse here than on the placement estimates after the tree (cts-7 +0.3 ps, groute-7
+# -99.0 ps), and hold at the fast corner 44 ps worse, so both are repaired here, where the clock nets are routed,
+# rather than on the routed database.
 report_corners $out/timing_global.rpt
 global_route -start_incremental
-repair_design
+
+# Balance the port registers again on the routed clock nets, which put some 60 ps later than the placement
+# estimates on the west edge (finish-7), and read the constraints again for the new mean arrival
+set dbu [$block getDefUnits]
+balance_port_registers {estimate_parasitics -global_routing}
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -global_routing
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+puts "route: repair_design done ([elapsed])"
+repair_setup_then_hold 100 $::env(GROUTE_HOLD_MARGIN)
+puts "route: repair_timing done ([elapsed])"
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt -allow_congestion
 puts "route: repair at global route done ([elapsed])"

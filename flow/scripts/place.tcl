@@ -204,6 +204,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set synth_buffers [llength [get_cells -quiet -filter "ref_name =~ BUFx*" *]]
 remove_buffers
 puts "place: $synth_buffers synthesis buffers removed ([elapsed])"
+
+# Give every load of a constant a tie cell of its own beside it
+# With the synthesis buffers gone, one tie cell in a lane drove 371 pins, far over the slew limit.
+foreach tie [list $::env(TIELO) $::env(TIEHI)] {
+    lassign $tie cell port
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    set before [llength [get_cells -quiet -filter "ref_name == $cell" *]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+    set after [llength [get_cells -quiet -filter "ref_name == $cell" *]]
+    puts "place: $cell, $before tie cells before, $after after"
+}
 buffer_ports -inputs -outputs
 foreach port {test_mode scan_en} {
     set net [[$block findBTerm $port] getNet]
@@ -213,7 +224,7 @@ foreach port {test_mode scan_en} {
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 puts "place: repair_design done ([elapsed])"

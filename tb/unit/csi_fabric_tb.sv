@@ -101,6 +101,7 @@ module csi_fabric_tb;
     // Fabric, wired as in the top
 
     wire        rst;
+    wire        rst_sync;
     wire        fabric_rst;
     wire        bus_req;
     wire        bus_write;
@@ -125,7 +126,8 @@ module csi_fabric_tb;
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (rst),
+        .rst_sync  (rst_sync)
     );
 
     csi_ahb_slave u_slave (
@@ -166,6 +168,7 @@ module csi_fabric_tb;
         .bus_err    (bus_err),
         .clk        (clk),
         .rst        (rst),
+        .rst_sync   (rst_sync),
         .rf_req     (rf_req),
         .rf_write   (rf_write),
         .rf_addr    (rf_addr),
@@ -704,12 +707,14 @@ module csi_fabric_tb;
     reg  rs_rst_n;
     reg  rs_test_mode;
     wire rs_rst;
+    wire rs_rst_sync;
 
     csi_reset_sync u_reset_sync_check (
         .clk       (clk),
         .rst_n_in  (rs_rst_n),
         .test_mode (rs_test_mode),
-        .rst       (rs_rst)
+        .rst       (rs_rst),
+        .rst_sync  (rs_rst_sync)
     );
 
     reg  sync_d;
@@ -1272,9 +1277,17 @@ module csi_fabric_tb;
         rs_rst_n = 1'b1;
         #1;
         check(rs_rst === 1'b0, "test mode follows the pin when high");
+        check(rs_rst_sync === 1'b1, "registered reset ignores the test-mode bypass");
+        clk_cycles(2);
+        #1;
+        check(rs_rst_sync === 1'b0, "registered reset follows the pin through both flops in test mode");
         rs_rst_n = 1'b0;
         #1;
         check(rs_rst === 1'b1, "test mode follows the pin when low");
+        check(rs_rst_sync === 1'b0, "registered reset holds until the clock in test mode");
+        clk_cycles(2);
+        #1;
+        check(rs_rst_sync === 1'b1, "registered reset rises through both flops in test mode");
         rs_test_mode = 1'b0;
 
         // ---- synchronizer
