@@ -49,7 +49,7 @@ FINISH_FROM     ?= route
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE LEAF_REACH PORT_CLOCK_OFF PORT_LEAF_ADD GROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN FINISH_FROM
 
-.PHONY: cts groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
+.PHONY: cts balance groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
 
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
@@ -61,10 +61,20 @@ $(CTS_OUT): $(BUILD)/cts/inputs.md5
 	@grep -h "^cts:" $(BUILD)/logs/5_cts.log; cat $(BUILD)/cts/timing.rpt
 cts: $(CTS_OUT)
 
+# Port-register balance on globally routed clock nets
+BALANCE_OUT := $(BUILD)/balance/$(DESIGN).odb
+$(BUILD)/balance/inputs.md5: $(CTS_OUT) FORCE
+	$(call stamp,balance,$(SCRIPTS)/balance.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_ITERATIONS) $(LEAF_REACH) $(PORT_CLOCK_OFF) $(PORT_LEAF_ADD))
+$(BALANCE_OUT): $(BUILD)/balance/inputs.md5
+	STAGE_DIR=$(BUILD)/balance $(OPENROAD) $(SCRIPTS)/balance.tcl > $(BUILD)/logs/6_balance.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/6_balance.log | tail -20; exit 1; }
+	test -s $@
+	@grep -h "^balance:\|^clock:" $(BUILD)/logs/6_balance.log
+balance: $(BALANCE_OUT)
+
 # Global route, repair and antennas
 GROUTE_OUT := $(BUILD)/groute/$(DESIGN).odb
-$(BUILD)/groute/inputs.md5: $(CTS_OUT) FORCE
-	$(call stamp,groute,$(SCRIPTS)/groute.tcl $(SCRIPTS)/common.tcl $(CTS_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_ITERATIONS) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(GROUTE_HOLD_MARGIN) $(LEAF_REACH) $(PORT_CLOCK_OFF) $(PORT_LEAF_ADD))
+$(BUILD)/groute/inputs.md5: $(BALANCE_OUT) FORCE
+	$(call stamp,groute,$(SCRIPTS)/groute.tcl $(SCRIPTS)/common.tcl $(BALANCE_OUT) $(SDC_FUNC),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT_LOW) $(ROUTE_ADJUSTMENT_HIGH) $(ROUTE_ITERATIONS) $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(GROUTE_HOLD_MARGIN))
 $(GROUTE_OUT): $(BUILD)/groute/inputs.md5
 	STAGE_DIR=$(BUILD)/groute $(OPENROAD) $(SCRIPTS)/groute.tcl > $(BUILD)/logs/6_groute.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/6_groute.log | tail -20; exit 1; }
 	test -s $@

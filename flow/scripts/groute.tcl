@@ -7,7 +7,7 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start}] s"
 }
 
-read_stage cts
+read_stage balance
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 
@@ -80,13 +80,6 @@ read_sdc $::env(SDC_FUNC)
 # rather than on the routed database.
 report_corners $out/timing_global.rpt
 global_route -start_incremental
-
-# Balance the port registers again on the routed clock nets, which put some 60 ps later than the placement
-# estimates on the west edge (finish-7), and read the constraints again for the new mean arrival
-set dbu [$block getDefUnits]
-balance_port_registers {estimate_parasitics -global_routing}
-read_sdc $::env(SDC_FUNC)
-estimate_parasitics -global_routing
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 puts "route: repair_design done ([elapsed])"
