@@ -97,9 +97,9 @@ puts "cts: $own memories on buffers of their own"
 
 # Split leaves whose sinks lie far from their driver
 # The clustering can leave a leaf with sinks over 120 um apart: on one gated leaf of 16 flops the far six had 104 ps
-# of clock slew at SS. Sinks farther than LEAF_REACH from the driver move to a new buffer of the driver's master at
-# their centroid, fed from the driver's input. Only flops move, and only where two or more of a leaf's four or
-# more sinks are that far.
+# of clock slew at SS. Sinks farther than LEAF_REACH from the driver are cut into groups no longer than that, and
+# each group moves to a new buffer of the driver's master at its centroid, fed from the driver's input. Only flops
+# move, and only where two or more of a leaf's four or more sinks are that far.
 set dbu [$block getDefUnits]
 set reach [expr {$::env(LEAF_REACH) * $dbu}]
 set split 0
@@ -117,28 +117,60 @@ foreach leaf [clock_leaves] {
         }
     }
     if {[llength $sinks] < 4 || [llength $far] < 2} continue
-    set sx 0
-    set sy 0
+    # Cut the far sinks into groups no longer than LEAF_REACH along their longer side
+    set xs {}
+    set ys {}
     foreach iterm $far {
         lassign [[$iterm getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
+        lappend xs $x
+        lappend ys $y
     }
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
-    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block "clknet_split_$split"]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $new_net
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed {}
     foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $new_net
+        lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
     }
-    puts "cts: [$net getName]: [llength $far] of [expr {[llength [clock_sinks $net]] + [llength $far]}] sinks beyond $::env(LEAF_REACH) um, moved to clkbuf_split_$split"
-    incr split
+    set groups {}
+    set group {}
+    set first ""
+    foreach entry [lsort -integer -index 0 $keyed] {
+        lassign $entry position iterm
+        if {$first ne "" && $position - $first > $reach} {
+            lappend groups $group
+            set group {}
+            set first ""
+        }
+        if {$first eq ""} {
+            set first $position
+        }
+        lappend group $iterm
+    }
+    lappend groups $group
+    set input_net [[$driver findITerm A] getNet]
+    foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$split"]
+        $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block "clknet_split_$split"]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $new_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        incr split
+    }
+    puts "cts: [$net getName]: [llength $far] of [llength $sinks] sinks beyond $::env(LEAF_REACH) um, moved to [llength $groups] new buffers"
 }
-puts "cts: $split leaves split"
+puts "cts: $split split buffers"
 global_connect
 detailed_placement
 
