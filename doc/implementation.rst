@@ -28,8 +28,10 @@ Running the flow
      - Placed, stitched and repaired design in ``build/flow/place/``
    * - ``make cts``
      - Clock tree, then setup and hold repair, in ``build/flow/cts/``
+   * - ``make balance``
+     - Port registers moved onto leaves near their mean arrival, on globally routed clock nets
    * - ``make groute``, ``make route``
-     - Global route with slew repair, then detailed route and fill
+     - Global route with slew, capacitance, setup and hold repair, then detailed route and fill
    * - ``make eco``
      - Slew, capacitance, setup and hold repair on the routed database, with an incremental route, in ``build/flow/eco/``
    * - ``make finish``
@@ -277,12 +279,20 @@ are added to the database (``REPAIR_VT``). Its steps are:
    (``PLACE_TIMING_DRIVEN``), because at this size it did not finish.
 4. Removal of the synthesis buffers. ABC strings them into serial chains of up to ten
    stages, which placement-aware buffering replaces.
-5. Port buffers and ``repair_design`` with a fanout limit of 24 (``MAX_FANOUT``). Without
+5. ``repair_tie_fanout`` for ``TIELOx1`` and ``TIEHIx1``: with the synthesis buffers
+   gone, one tie cell in lane 0 drove 371 pins (2.17 ns of slew at sign-off in
+   signoff-7); every load of a constant now has a tie cell of its own beside it (423
+   on the place-7 database).
+6. Port buffers and ``repair_design`` with a fanout limit of 24 (``MAX_FANOUT``). Without
    the limit, slew repair strung up to 17 buffers in series on a 1,216-load net.
+   Repair aims 20% under the slew and capacitance limits (``SLEW_MARGIN``,
+   ``CAP_MARGIN``): at no margin, a ``BUFx3`` on 24 pins spread over 85 um met the
+   320 ps limit at its output and reached 513 ps at its farthest load, and place-7
+   left 4,099 slew violations.
    ``buffer_ports`` skips the inputs under case analysis, so ``test_mode`` and
    ``scan_en`` get a buffer of their own first, and both are freed while repairing
    so that their nets get trees.
-6. Setup repair at the slow corner, then detailed placement and
+7. Setup repair at the slow corner, then detailed placement and
    ``check_placement``.
 
 Hold is not repaired here, because it waits for the clock tree.
@@ -306,8 +316,20 @@ leaves that hold memories run late and slow the flops beside them. Each memory m
 than 30 ps after the flop mean (``MEMORY_CLOCK_LATE``) then takes a ``BUFx12`` of its
 own beside its leaf driver, fed from that driver's input; on the place-6 database this
 took the flops from 469.0-575.0 ps to 469.0-544.6 ps and the memories from +14.5 to
-+106.1 ps after the flop mean to +13.4 to +95.9 ps (cts-probe-7). The SDC is then read again
-with ``::clock_tree_built`` set, so that port budgets follow the mean arrival.
++106.1 ps after the flop mean to +13.4 to +95.9 ps (cts-probe-7).
+
+Two edits follow. The clustering can leave a leaf with sinks far apart: one
+``comb_clk`` leaf of 16 flops spanned 127 um, and its far flops had 93.6 ps of clock
+slew at TT in signoff-7 against 60 ps. Flops farther than 45 um from their leaf
+driver (``LEAF_REACH``), where two or more of a leaf's four or more sinks are, are cut
+into groups no longer than that along their longer side, and each group takes a new
+buffer of the driver's master at its centroid, fed from the driver's input. Then
+each register on a port path (found by ``find_timing_paths`` from the inputs and to
+the outputs) clocked more than 25 ps from the mean of those registers
+(``PORT_CLOCK_OFF``) takes its clock from the nearest leaf of the same clock gate
+within 45 um whose sinks arrive within a third of that of the mean, at most four such
+moves a leaf (``PORT_LEAF_ADD``). The SDC is then read again with
+``::clock_tree_built`` set, so that port budgets follow the mean arrival.
 
 Setup is repaired at both corners with the test ports held at 0, then hold with a
 20 ps margin and the test ports free, so that scan shift paths get hold buffers too.
@@ -319,12 +341,25 @@ synchronizer of their own (``u_gate_reset``).
 Routing
 -------
 
+``make balance`` routes globally as the next stage does and balances the port
+registers again, as in the tree stage, on the routed clock nets: in finish-7 three
+leaves on the west edge ran about 60 ps later than the placement estimates showed,
+and 24 ``chest_`` input registers on them were 95 ps from the mean at sign-off.
+After each round the moved clock nets are routed by closing the incremental route.
+Clock pins moved by hand leave the estimator's parasitics marked invalid, and a
+repair in the same session then stops (EST-0104), so this stage only moves pins and
+saves the database.
+
 Global routing (``make groute``) reads the SDC first, so that the clock nets are
 known, and uses M2 to M7. M2 and M3 are derated by 0.25 and M4 to M7 by 0.10. With
 0.25 everywhere, 1,611 gcells overflowed over the fourth store column, where the
-store's read data crosses to the lanes. The stage stops on any overflow, and then
-repairs only slew and capacitance, since timing repair with an incremental route
-after each change took over half an hour at this size. ASAP7 has no antenna rules.
+store's read data crosses to the lanes. The stage stops on any overflow. It then
+repairs slew and capacitance (with the 20% margins), setup, and hold at a 10 ps margin
+(``GROUTE_HOLD_MARGIN``) with global-route parasitics, inside an incremental route:
+setup read 100 ps worse here than on the tree stage's placement estimates (cts-7
++0.3 ps, groute-7 -99.0 ps) and hold at FF 18 ps worse, and the repair on the routed
+database that was to take these up did not finish its route (eco-7). ASAP7 has no
+antenna rules.
 
 Detailed routing (``make route``) runs ``detailed_route``, places filler cells and
 connects the supplies. A route with violations is kept and its count is written to
