@@ -368,22 +368,29 @@ connects the supplies. A route with violations is kept and its count is written 
 ECO, finish and views
 ---------------------
 
-``make eco`` is the stage after detailed routing. It extracts the routed database in
-a session of its own (``flow/scripts/extract.tcl``; extraction drops the router's
-patches from the database in memory), or takes sign-off's parasitics from
-``ECO_SPEF_DIR``. ``flow/scripts/eco.tcl`` then reads the routed database afresh,
-repairs slew, capacitance, setup and hold where any of them fails (hold with a
-margin of 5 ps, ``ECO_HOLD_MARGIN``, against the tree stage's 20 ps, since routed
-parasitics leave only the gap to sign-off's extraction and every buffer is a net to
-route again), legalizes only new
-and resized cells, rips up every net whose pins changed or moved, routes them again
-with an incremental global route and ``detailed_route``, and refills the rows. When
-nothing fails it passes the routed database on unchanged. The finish stage reads
-the routed database by default; ``make finish FINISH_FROM=eco`` adopts the ECO's.
-The ECO is not yet part of ``make signoff``: in the clean rebuild its detailed
-route stopped with DRT-1231 on a pin that had lost its access point, and the second
-attempt, after the rip-up of that pin's net, began again from about 40,000
-violations, as many as a full route (runs/runs.rst, eco-7).
+``make eco`` is the stage after detailed routing, and part of ``make signoff``. It
+extracts the routed database in a session of its own (``flow/scripts/extract.tcl``;
+extraction drops the router's patches from the database in memory), or takes
+sign-off's parasitics from ``ECO_SPEF_DIR``. ``flow/scripts/eco.tcl`` then reads the
+routed database afresh; when nothing fails it passes the database on unchanged.
+It has two modes (``ECO_MODE``):
+
+* ``vt``, the default, repairs setup with threshold-voltage swaps only
+  (``repair_timing -sequence vt_swap``, 5 ps margin, ``ECO_SETUP_MARGIN``). A cell
+  and its twin of another threshold voltage have the same outline and pins, so no
+  wire changes and nothing is routed again; the script stops if a swap changed an
+  outline or added or removed a cell. On the routed database of clean-8, with the
+  flow's extraction, 24 swaps took setup at SS from -50.7 ps to +5.8 ps and left
+  hold as it was.
+* ``full`` repairs slew, capacitance, setup and hold (hold with a margin of 5 ps,
+  ``ECO_HOLD_MARGIN``), legalizes only new and resized cells, rips up every net whose
+  pins changed or moved, routes them again with an incremental global route and
+  ``detailed_route``, and refills the rows. In the clean rebuild of eco-7 its
+  detailed route stopped with DRT-1231 on a pin that had lost its access point,
+  and the second attempt, after the rip-up of that pin's net, began again from
+  about 40,000 violations, as many as a full route, so it is not the default.
+
+The finish stage reads the ECO's database (``FINISH_FROM``, default ``eco``).
 
 ``make finish`` writes the final database, DEF and netlist before extraction,
 extracts parasitics with the platform's rules, reports timing at both corners,

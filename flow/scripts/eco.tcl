@@ -1,6 +1,7 @@
 # Shimmy-CSI timing ECO on the routed database
-# Repairs slew, capacitance, setup and hold with routed parasitics, reroutes only what changed, and hands the
-# result to the finish stage.
+# ECO_MODE vt swaps cells to another threshold voltage for setup and routes nothing. ECO_MODE full repairs slew,
+# capacitance, setup and hold with routed parasitics, reroutes only what changed, and hands the result to the
+# finish stage.
 
 source [file dirname [info script]]/common.tcl
 
@@ -65,6 +66,41 @@ set before [failing before]
 if {$before == 0} {
     write_stage
     puts "eco: nothing to repair, routed database passed on unchanged"
+    exit
+}
+
+# Threshold-voltage swaps only, with no new routing
+# A cell swapped for its twin of another threshold voltage keeps its outline and pins, so the wires stay as they
+# are. On the route database of clean-8 (flow extraction) 24 swaps took setup at SS from -50.7 ps to +5.8 ps
+# with hold unchanged; the full round below stopped twice on DRT-1231 in its route (eco-7).
+if {$::env(ECO_MODE) eq "vt"} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [$inst getMaster]
+    }
+    set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -signal $layers -clock $layers
+    # The resizer's swaps call the global router, which must be open (a crash in addDirtyNet without it)
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        require {[dict exists $masters $name]} "$name was added by the swap round"
+        set old [dict get $masters $name]
+        set new [$inst getMaster]
+        if {$old ne $new} {
+            require {[$old getWidth] == [$new getWidth] && [$old getHeight] == [$new getHeight]} \
+                "$name changed outline from [$old getName] to [$new getName]"
+            puts "eco: $name [$old getName] -> [$new getName]"
+            incr swapped
+        }
+    }
+    require {[llength [$block getInsts]] == [dict size $masters]} "the swap round removed cells"
+    failing after
+    file copy -force build/flow/route/route.rpt $out/route.rpt
+    write_stage
+    puts "eco: $swapped cells swapped to another threshold voltage, no net routed again ([elapsed])"
     exit
 }
 
