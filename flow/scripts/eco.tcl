@@ -83,6 +83,43 @@ if {$::env(ECO_MODE) eq "vt"} {
     # The resizer's swaps call the global router, which must be open (a crash in addDirtyNet without it)
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+
+    # Slew: the driver of each pin over its limit takes its SLVT twin, for up to three rounds. In clean-8 the 18
+    # pins over 320 ps at SS (up to 353 ps) sat on 80 um wires from AO22x1 cells in LVT.
+    proc slew_pins {} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -no_line_splits
+        set text [sta::redirect_string_end]
+        set pins {}
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+        return $pins
+    }
+    for {set round 1} {$round <= 3} {incr round} {
+        set drivers [dict create]
+        set pins [slew_pins]
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+        set swaps 0
+        foreach cell [dict keys $drivers] {
+            set ref [get_property [get_cells $cell] ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $ref -> base vt]} continue
+            set twin [get_lib_cells -quiet */${base}SL]
+            if {$twin eq ""} continue
+            replace_cell [get_cells $cell] [lindex $twin 0]
+            incr swaps
+        }
+        puts "eco: slew round $round, [llength $pins] pins over the limit, $swaps drivers swapped to SLVT"
+        if {$swaps == 0} break
+    }
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
