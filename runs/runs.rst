@@ -220,6 +220,60 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0
      - 136,247 placed
      - 51,027 cells and macros
+   * - place-8 (clean checkout, commit ddd4d45 flow)
+     - placement with tie cells per load and 20% slew margins
+     - -13.3
+     - -0.0136
+     - -13.9 (before the tree)
+     - not routed
+     - not routed
+     - 111,223 synthesized (110,827 counted by sign-off), 423 tie cells
+     - 50,555 cells and macros
+   * - cts-8
+     - clock tree, split leaf, setup and hold repair
+     - -48.8 slow (one scan_out path), +115.0 fast
+     - -0.06
+     - +25.2 slow, -2.7 fast
+     - not routed
+     - not routed
+     - 13,565 hold buffers added
+     - 51,728 cells and macros
+   * - balance-8
+     - port registers moved on globally routed clock nets
+     - not timed
+     - not timed
+     - not timed
+     - not kept
+     - not routed
+     - 45 clock pins moved
+     - as cts-8
+   * - groute-8
+     - global route with slew, setup and hold repair
+     - -53.5 before repair, +0.1 after (slow)
+     - 0.0
+     - -18.6 fast before repair, +5.4 after
+     - 0 gcells
+     - not routed
+     - 196 slew and 568 hold buffers
+     - as cts-8
+   * - route-8
+     - detailed route and fill
+     - -50.7 slow (extracted)
+     - -0.58
+     - +30.0 slow, +2.2 fast (extracted)
+     - 0 gcells
+     - 1 (M2 spacing at a memory pin)
+     - 141,973 logic cells, 14,765 taps
+     - 51,795 cells and macros
+   * - eco-8
+     - threshold-voltage swaps on the routed database
+     - +5.8 slow (flow extraction)
+     - 0.0
+     - +30.0 slow, +2.2 fast
+     - not rerouted
+     - as route-8
+     - 35 cells swapped, none added
+     - as route-8
 
 Run records
 -----------
@@ -705,3 +759,76 @@ finish-7, own checks and signoff-7
 CI after these runs
   ``.ci/run`` with an empty ``HOME`` on commit 645d2f1 ended ``11 passed, 0 failed``
   in 1,341 s.
+
+clean-8: make signoff from a clean checkout, with the RTL's reset crossing fixed
+  A fresh clone with an empty ``build/`` (a link to an empty folder), ``make signoff
+  THREADS=12``, started at 15:25 on commit dfd1f22. Two flow faults stopped it and
+  were mended by commits in the same checkout, which resumed from the stage that
+  changed: the repair at global route stopped on EST-0104 after clock pins had been
+  moved by hand in the same session (commit 0c05cbc moves the port-register balance
+  into a stage of its own), and the tree stage's single split buffer left 15 flops
+  over 127 um on it (commit ddd4d45 cuts the far sinks into groups). Every stage from
+  the tree on ran from commit ddd4d45; synthesis, floorplan and placement from
+  dfd1f22, whose files for those stages are the same.
+
+  * synth-8: 111,223 cells, as synth-7; the RTL change adds one output port to the
+    reset synchronizer and one input to the bridge.
+  * place-8: 423 tie cells from ``repair_tie_fanout`` (6 before), and no pin over the
+    slew or capacitance limits after repair at the 20% margins (4,099 slew violations
+    in place-7's report); WNS -13.3 ps, 247 s.
+  * cts-8: 12 memories on buffers of their own; the split put the 15 far flops of
+    ``clknet_leaf_0_comb_clk`` on two new buffers; no port register was more than
+    25 ps from the mean on the placement estimates except two with no leaf to take;
+    13,565 hold buffers; slow setup -48.8 ps on one path, the last flop of scan chain
+    4 (``u_combiner.carry_0_q[22]_reg``) to ``scan_out[4]`` through ten buffers; fast
+    hold -2.7 ps; 609 s.
+  * balance-8: on the globally routed clock nets 40 port registers moved in the first
+    round and 5 in the second, the ``chest_`` input registers of the west edge among
+    them (up to +48 ps from the port mean); ``u_snapshot_store.rd_data[20]_reg``,
+    the first flop of chain 0 in the store columns, stayed +66.9 ps with no leaf in
+    reach; 246 s.
+  * groute-8: no congested gcell before or after repair. Before repair: slow setup
+    -53.5 ps, fast hold -18.6 ps. ``repair_design`` added 196 buffers, setup repair
+    reached +0.087 ps, hold repair added 568 buffers; after legalization and the
+    incremental route: slow setup +0.1 ps, fast hold +5.4 ps; 784 s.
+  * route-8: one violation left after 60 iterations (M2 spacing between the net
+    ``sc_wdata[84]`` and the pin of ``u_beam_buffer.u_scratch.u_macro``), no open
+    net, 3,709 s.
+  * finish-8 (from the routed database) with the flow's extraction::
+
+        slow  setup wns    -50.7 ps  tns     -577.2 ps  hold wns     30.0 ps  tns        0.0 ps
+        fast  setup wns    147.8 ps  tns        0.0 ps  hold wns      2.2 ps  tns        0.0 ps
+
+    The worst path starts at a lane 0 flop whose clock pin has 114.5 ps of slew
+    at SS (``clknet_leaf_54`` of ``lanes[0].lane_clk``).
+
+signoff-8: the sign-off run of clean-8
+  The make's own checks: withdrawn shape pass on the netlist, DEF and GDS; SLVT share
+  1.0% (1,372 of 141,973 logic cells); scan shift through all eight chains pass
+  (2,007 cycles); four-state reset bench ``XCHECK PASS`` and unit benches ``UNIT
+  PASS``; ``clock_report`` fail: ``clk`` skew 129.3 ps at SS, 98.1 ps at FF and 109.2
+  ps at TT against 30 ps, port registers within 47.4 ps of their mean at SS against
+  30 ps, insertion 450.7 ps at SS. ``signoff run signoff/shimmy_csi.toml -j 12
+  --record`` ended::
+
+      SIGNOFF FAIL shimmy_csi (not signed off): 23 passed; failed: routing; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  Against signoff-7: hold passes at every corner (worst +2.0 ps at FF, was -54.0 ps),
+  the shift mode passes (setup +334 ps at SS, was -3.68 ns: the RTL change), port
+  registers pass (47.4 ps at SS against 50, was 98.9), slew violations at SS fell
+  from 2,566 to 18 (none at TT or FF), and clock-pin slew at TT is over on 5 pins
+  (104.9 ps) instead of 19. Open: setup -50.7 ps at SS (68 endpoints, TNS -0.58 ns)
+  and ``scan_out[2]`` -0.95 ps; clock-pin slew; 18 slew pins. Failed: ``routing``, on
+  the router's one M2 spacing violation, which had no pending row. IR drop VDD 1.76%,
+  VSS 1.66%; power 197.0 mW at TT; DRC, LVS, crossings, equivalence and the rest
+  pass.
+
+eco-8: threshold-voltage swaps on the route-8 database
+  ``make eco`` (commit 1bef4ad, ``ECO_MODE=vt``) extracted the routed database in a
+  session of its own and swapped 35 cells for their twins of another threshold
+  voltage, none added, none moved, no net routed again: 24 for setup (slow setup
+  -50.7 ps to +5.8 ps with the flow's extraction, hold unchanged at +30.0 ps slow
+  and +2.2 ps fast) and 11 drivers of pins over the slew limit (18 pins to one,
+  ``wire11409/A`` at 320.4 ps, driven by a scan flop that has no faster twin). The
+  ECO ran in a copy of clean-8's build folder, so that signoff-8 could finish in the
+  first; every stage before it was taken from its saved database.
