@@ -762,7 +762,7 @@ CI after these runs
 
 clean-8: make signoff from a clean checkout, with the RTL's reset crossing fixed
   A fresh clone with an empty ``build/`` (a link to an empty folder), ``make signoff
-  THREADS=12``, started at 15:25 on commit dfd1f22. Two flow faults stopped it and
+  THREADS=12``, started at 14:53 on commit dfd1f22. Two flow faults stopped it and
   were mended by commits in the same checkout, which resumed from the stage that
   changed: the repair at global route stopped on EST-0104 after clock pins had been
   moved by hand in the same session (commit 0c05cbc moves the port-register balance

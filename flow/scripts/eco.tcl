@@ -71,21 +71,72 @@ if {$before == 0} {
 
 # Threshold-voltage swaps only, with no new routing
 # A cell swapped for its twin of another threshold voltage keeps its outline and pins, so the wires stay as they
-# are. On the route database of clean-8 (flow extraction) 24 swaps took setup at SS from -50.7 ps to +5.8 ps
-# with hold unchanged; the full round below stopped twice on DRT-1231 in its route (eco-7).
+# are. The swaps are made on the database directly: through the resizer (repair_timing -sequence vt_swap and
+# replace_cell) they marked the nets of each swapped cell for the global router, whose incremental update then
+# dropped those nets' wires (eco-8, where the extracted load of one flop output fell from 20.9 to 5.3 fF). Each
+# round swaps every cell on the failing setup paths to its SLVT twin; a round that makes hold at the fast corner
+# worse than before the ECO is taken back and ends the swaps. Drivers of pins over the slew limit follow.
 if {$::env(ECO_MODE) eq "vt"} {
+    proc wired_nets {} {
+        set count 0
+        foreach net [$::block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                incr count
+            }
+        }
+        return $count
+    }
+    proc slvt_twin {inst} {
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> base vt]} {
+            return ""
+        }
+        set master [[ord::get_db] findMaster ${base}SL]
+        # A master with no timing view crashes the timer's swap callback
+        if {$master eq "NULL" || [llength [get_lib_cells -quiet */${base}SL]] == 0} {
+            return ""
+        }
+        return $master
+    }
+    proc fast_hold {} {
+        return [sta::worst_slack -min -scene fast]
+    }
+    set wired_before [wired_nets]
+    set hold_floor [expr {min(0.0, [fast_hold])}]
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [$inst getMaster]
     }
-    set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-    set_routing_layers -signal $layers -clock $layers
-    # The resizer's swaps call the global router, which must be open (a crash in addDirtyNet without it)
-    global_route -start_incremental
-    repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
 
-    # Slew: the driver of each pin over its limit takes its SLVT twin, for up to three rounds. In clean-8 the 18
-    # pins over 320 ps at SS (up to 353 ps) sat on 80 um wires from AO22x1 cells in LVT.
+    # Setup
+    for {set round 1} {$round <= 20} {incr round} {
+        set round_swaps {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_SETUP_MARGIN)] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[regexp {^(SDF|DFF|ICG|TIE|fakeram)} [[$inst getMaster] getName]]} continue
+                set twin [slvt_twin $inst]
+                if {$twin eq ""} continue
+                lappend round_swaps [list $inst [$inst getMaster]]
+                $inst swapMaster $twin
+            }
+        }
+        if {[llength $round_swaps] == 0} break
+        if {[fast_hold] < $hold_floor} {
+            foreach swap $round_swaps {
+                lassign $swap inst master
+                $inst swapMaster $master
+            }
+            puts "eco: setup round $round taken back, hold at FF would fall below [format %.1f $hold_floor] ps"
+            break
+        }
+        puts [format "eco: setup round %d, %d cells swapped, slow setup %.1f ps" $round [llength $round_swaps] \
+            [sta::worst_slack -max -scene slow]]
+    }
+
+    # Slew
     proc slew_pins {} {
         sta::redirect_string_begin
         report_check_types -max_slew -violators -no_line_splits
@@ -99,27 +150,25 @@ if {$::env(ECO_MODE) eq "vt"} {
         return $pins
     }
     for {set round 1} {$round <= 3} {incr round} {
-        set drivers [dict create]
         set pins [slew_pins]
+        set round_swaps {}
         foreach name $pins {
             set pin [get_pins -quiet $name]
             if {$pin eq ""} continue
             foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+                set twin [slvt_twin $inst]
+                if {$twin ne ""} {
+                    lappend round_swaps [list $inst [$inst getMaster]]
+                    $inst swapMaster $twin
+                }
             }
         }
-        set swaps 0
-        foreach cell [dict keys $drivers] {
-            set ref [get_property [get_cells $cell] ref_name]
-            if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $ref -> base vt]} continue
-            set twin [get_lib_cells -quiet */${base}SL]
-            if {$twin eq ""} continue
-            replace_cell [get_cells $cell] [lindex $twin 0]
-            incr swaps
-        }
-        puts "eco: slew round $round, [llength $pins] pins over the limit, $swaps drivers swapped to SLVT"
-        if {$swaps == 0} break
+        puts "eco: slew round $round, [llength $pins] pins over the limit, [llength $round_swaps] drivers swapped"
+        if {[llength $round_swaps] == 0} break
     }
+
+    # Check the swaps: same cells, same outlines, every wire kept
     set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -134,10 +183,12 @@ if {$::env(ECO_MODE) eq "vt"} {
         }
     }
     require {[llength [$block getInsts]] == [dict size $masters]} "the swap round removed cells"
+    set wired_after [wired_nets]
+    require {$wired_after == $wired_before} "nets with wires went from $wired_before to $wired_after"
     failing after
     file copy -force build/flow/route/route.rpt $out/route.rpt
     write_stage
-    puts "eco: $swapped cells swapped to another threshold voltage, no net routed again ([elapsed])"
+    puts "eco: $swapped cells swapped to SLVT, $wired_after nets keep their wires, no net routed again ([elapsed])"
     exit
 }
 
