@@ -375,13 +375,18 @@ sign-off's parasitics from ``ECO_SPEF_DIR``. ``flow/scripts/eco.tcl`` then reads
 routed database afresh; when nothing fails it passes the database on unchanged.
 It has two modes (``ECO_MODE``):
 
-* ``vt``, the default, repairs setup with threshold-voltage swaps only
-  (``repair_timing -sequence vt_swap``, 5 ps margin, ``ECO_SETUP_MARGIN``). A cell
-  and its twin of another threshold voltage have the same outline and pins, so no
-  wire changes and nothing is routed again; the script stops if a swap changed an
-  outline or added or removed a cell. On the routed database of clean-8, with the
-  flow's extraction, 24 swaps took setup at SS from -50.7 ps to +5.8 ps and left
-  hold as it was.
+* ``vt``, the default, swaps cells for their SLVT twins, which have the same outline
+  and pins, so no wire changes and nothing is routed again. Each round swaps every
+  cell on the setup paths below the 5 ps margin (``ECO_SETUP_MARGIN``); a round that
+  makes hold at the fast corner worse than before the ECO is taken back and ends the
+  swaps. The drivers of pins over the slew limit are then swapped, for up to three
+  rounds. The swaps are made with ``swapMaster`` on the database in a session that
+  has neither the global router nor the resizer open: made through the resizer, they
+  marked the swapped cells' nets for the incremental router, which dropped their
+  wires (eco-8). The script stops if a swap changed an outline, a cell was added or
+  removed, or the count of nets with wires changed. On the route-8 database it
+  swapped 610 cells and a fresh extraction read setup +6.7 ps at SS (from -50.7 ps),
+  hold +2.2 ps at FF and one pin over the slew limit (eco-8b).
 * ``full`` repairs slew, capacitance, setup and hold (hold with a margin of 5 ps,
   ``ECO_HOLD_MARGIN``), legalizes only new and resized cells, rips up every net whose
   pins changed or moved, routes them again with an incremental global route and

@@ -265,14 +265,23 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 1 (M2 spacing at a memory pin)
      - 141,973 logic cells, 14,765 taps
      - 51,795 cells and macros
-   * - eco-8
-     - threshold-voltage swaps on the routed database
-     - +5.8 slow (flow extraction)
+   * - eco-8 (first: swaps through the resizer)
+     - threshold-voltage swaps on the routed database; the nets of swapped cells lost their wires
+     - +6.9 slow (finish's extraction, wires missing)
+     - 0.0
+     - -10.2 slow, -40.0 fast
+     - not rerouted
+     - as route-8, less the lost wires
+     - 35 cells swapped, none added
+     - not kept
+   * - eco-8b (swaps on the database directly)
+     - threshold-voltage swaps on the routed database, every wire kept
+     - +6.7 slow (fresh extraction)
      - 0.0
      - +30.0 slow, +2.2 fast
      - not rerouted
      - as route-8
-     - 35 cells swapped, none added
+     - 610 cells swapped, none added
      - as route-8
 
 Run records
@@ -823,12 +832,35 @@ signoff-8: the sign-off run of clean-8
   VSS 1.66%; power 197.0 mW at TT; DRC, LVS, crossings, equivalence and the rest
   pass.
 
-eco-8: threshold-voltage swaps on the route-8 database
-  ``make eco`` (commit 1bef4ad, ``ECO_MODE=vt``) extracted the routed database in a
+eco-8: threshold-voltage swaps on the route-8 database, through the resizer (not kept)
+  ``make eco`` on commit 1bef4ad (``ECO_MODE=vt``) extracted the routed database in a
   session of its own and swapped 35 cells for their twins of another threshold
-  voltage, none added, none moved, no net routed again: 24 for setup (slow setup
-  -50.7 ps to +5.8 ps with the flow's extraction, hold unchanged at +30.0 ps slow
-  and +2.2 ps fast) and 11 drivers of pins over the slew limit (18 pins to one,
-  ``wire11409/A`` at 320.4 ps, driven by a scan flop that has no faster twin). The
-  ECO ran in a copy of clean-8's build folder, so that signoff-8 could finish in the
-  first; every stage before it was taken from its saved database.
+  voltage, none added and none moved: 24 by ``repair_timing -setup -sequence
+  vt_swap`` and 11 drivers of pins over the slew limit by ``replace_cell``. Within
+  the session it read slow setup +5.8 ps (from -50.7), hold unchanged, one slew pin
+  left. It ran in a copy of clean-8's build folder, so that signoff-8 could finish in
+  the first, with every earlier stage taken from its saved database. The finish stage
+  after it (finish-8b) read slow setup +6.9 ps but hold -10.2 ps at SS and -40.0 ps at
+  FF, on ``u_sequencer.slot_word[46]_reg`` into the scratch memory's ``wd_in[46]``:
+  the flop's output net, 20.9 fF after routing, was extracted at 5.3 fF. Each net of
+  a swapped cell had lost its wire in the eco database (``_72671_/A`` and ``/Y``
+  have wires in the route database and none in the eco one): the resizer marks the
+  nets of a swapped cell for the incremental global router, which dropped their
+  routes. The make was stopped before its sign-off run, and the swaps were rewritten.
+
+eco-8b: the same swaps made on the database directly
+  Commit 881ea19 swaps with ``swapMaster`` in a session that has neither the router
+  nor the resizer open: every cell on the setup paths below the 5 ps margin, then the
+  drivers of pins over the slew limit, with a check that the count of nets with wires
+  is unchanged. On the route-8 database (in a scratch checkout): 599 cells in one
+  setup round (slow setup 6.7 ps), then 11 slew drivers (18 pins to one), 610 in all,
+  145,232 routed nets before and after, 143 s. A fresh extraction of the result in a
+  session of its own read::
+
+      slow  setup wns      6.7 ps  tns        0.0 ps  hold wns     30.0 ps
+      fast  setup wns    147.8 ps  tns        0.0 ps  hold wns      2.2 ps
+      slew 1 cap 0
+
+  with the flop output of the path above at 20.94 fF again. The pin left over the
+  slew limit is ``wire11409/A`` (320.4 ps), on the output of a scan flop that has no
+  faster twin.
