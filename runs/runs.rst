@@ -840,7 +840,7 @@ eco-8: threshold-voltage swaps on the route-8 database, through the resizer (not
   the session it read slow setup +5.8 ps (from -50.7), hold unchanged, one slew pin
   left. It ran in a copy of clean-8's build folder, so that signoff-8 could finish in
   the first, with every earlier stage taken from its saved database. The finish stage
-  after it (finish-8b) read slow setup +6.9 ps but hold -10.2 ps at SS and -40.0 ps at
+  after it read slow setup +6.9 ps but hold -10.2 ps at SS and -40.0 ps at
   FF, on ``u_sequencer.slot_word[46]_reg`` into the scratch memory's ``wd_in[46]``:
   the flop's output net, 20.9 fF after routing, was extracted at 5.3 fF. Each net of
   a swapped cell had lost its wire in the eco database (``_72671_/A`` and ``/Y``
@@ -864,3 +864,7 @@ eco-8b: the same swaps made on the database directly
   with the flop output of the path above at 20.94 fF again. The pin left over the
   slew limit is ``wire11409/A`` (320.4 ps), on the output of a scan flop that has no
   faster twin.
+
+CI after these runs
+  ``.ci/run`` with an empty ``HOME`` ended ``11 passed, 0 failed`` on commit ddd4d45
+  (1,420 s) and on commit 881ea19 (1,416 s).
