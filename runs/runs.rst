@@ -865,6 +865,24 @@ eco-8b: the same swaps made on the database directly
   slew limit is ``wire11409/A`` (320.4 ps), on the output of a scan flop that has no
   faster twin.
 
+finish-8b and signoff-8b: the flow with the ECO stage
+  ``make signoff THREADS=12`` on commit 881ea19 in the copy of clean-8's build folder,
+  from 18:46: the ECO stage (eco-8b's swaps, 610 cells), the finish stage from its
+  database (slow setup +6.7 ps, fast hold +2.2 ps with the flow's extraction), views,
+  own checks and the sign-off run. Own checks: withdrawn shape pass, SLVT 1.4%, scan
+  shift pass, ``XCHECK PASS``, ``UNIT PASS``; ``clock_report`` fails as in signoff-8
+  (skew 129.3 ps at SS against 30; port registers within 47.4 ps against 30). The
+  sign-off run (commit 9147302's pending rows are the same as 881ea19's) ended::
+
+      SIGNOFF OPEN shimmy_csi (not signed off): 24 passed; open: routing, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  Slack passes all 36 items: setup +6.7 ps at SS (``u_sequencer.srch_in_index[8]_reg``
+  to ``u_search.energy[570]_reg``), ``scan_out[5]`` +35.7 ps, hold +30.0 ps at SS,
+  +16.1 ps at TT and +2.0 ps at FF, the shift mode +334 ps of setup. Open with their
+  rows: one slew pin at SS (``wire11409/A``, 320.4 ps), clock-pin slew 104.9 ps at TT
+  on five pins, one M2 spacing violation. IR drop 1.76% and 1.66%, power 197.0 mW, the
+  bench runs 47.7 s. runs/signoff.csv holds the run's figures.
+
 CI after these runs
   ``.ci/run`` with an empty ``HOME`` ended ``11 passed, 0 failed`` on commit ddd4d45
   (1,420 s) and on commit 881ea19 (1,416 s).
