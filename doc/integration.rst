@@ -8,8 +8,8 @@ Channel estimates and weights enter on the west edge, the report leaves on the e
 edge, and the bus, clocks, resets and test ports are on the south edge. The ports
 and registers themselves are described in Shimmy-CSI interface.
 
-Figures in this guide come from the block's latest layout, finish-8b, and its
-sign-off run, signoff-8b, unless another run is named. Renew them from the run that
+Figures in this guide come from the block's latest layout, clean-9, and its
+sign-off run, signoff-9, unless another run is named. Renew them from the run that
 you integrate.
 
 Outline and layers
@@ -37,12 +37,13 @@ Outline and layers
 
 The outline is fixed in the flow, so a rebuild keeps it. The north edge carries no
 pin. The memories stand in four columns in the west half of the core and in two
-columns in the north-east corner, and the flow places no memory rotated.
+columns along the east edge, which run from y = 114.48 um to the top of the core in
+clean-9. The flow places no memory rotated.
 
 The LEF abstract is written with its occupied layers bloated, so it blocks every
 layer that the block uses, M9 included. Plan no chip wiring over the block. In the
-abstract of finish-8b the obstructions run from y = 0 to 367.223 um, and the 2.1 um
-strip along the north edge holds no shape of the block.
+abstract of clean-9 the obstructions cover the full width and run from y = 0 to
+367.223 um, and the 2.1 um strip along the north edge holds no shape of the block.
 
 Pins
 ----
@@ -51,8 +52,8 @@ Every signal pin is a 0.024 x 0.084 um shape, lying across the edge, at least tw
 tracks from its neighbour. The edge and layer of each group are fixed by the flow.
 The position along the edge is chosen by the pin placer against the placement, so it
 can move when the block is rebuilt. Take positions from the abstract of the run that
-you integrate. The spans below are from the final DEF of finish-8b, measured from the
-south-west corner along the edge.
+you integrate. The spans below are pin centres in the final DEF of clean-9, measured
+from the south-west corner along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -61,49 +62,49 @@ south-west corner along the edge.
      - Ports
      - Pins
      - Edge and layer
-     - Span along the edge in finish-8b (um)
+     - Span along the edge in clean-9 (um)
    * - Channel estimates
      - ``chest_valid``, ``chest_ready``, ``chest_data[255:0]``, ``chest_tag[11:0]``
      - 270
      - west, M4
-     - 171.7 to 243.4
+     - 121.0 to 277.5
    * - Combining weights
      - ``wt_valid``, ``wt_ready``, ``wt_data[127:0]``, ``wt_last``
      - 131
      - west, M4
-     - 230.5 to 278.2
+     - 215.5 to 282.6
    * - Report
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``, ``rpt_last``
      - 67
      - east, M4
-     - 96.9 to 147.1
+     - 106.1 to 112.5
    * - AHB-Lite slave, fabric reset and interrupt
      - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``,
        ``hrdata``, ``hreadyout``, ``hresp``, ``hresetn``, ``irq``
      - 72 read or driven, 16 unread
      - south, M5
-     - 216.2 to 228.3 (unread inputs 0.7 to 2.2)
+     - 217.9 to 226.4 (unread inputs 0.7 to 2.2)
    * - Clocks
      - ``clk``, ``hclk``
      - 2
      - south, M5
-     - ``clk`` at 39.1, ``hclk`` at 216.1
+     - ``clk`` at 39.1, ``hclk`` at 216.3
    * - Core reset
      - ``rst_n``
      - 1
      - south, M5
-     - 192.7
+     - 181.9
    * - Test
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - south, M5
-     - ``scan_in`` 2.3 to 2.9, ``scan_out`` 4.0 to 4.7, ``scan_en`` 42.2,
+     - ``scan_in`` 2.3 to 2.9, ``scan_out`` 7.5 to 8.1, ``scan_en`` 39.2,
        ``test_mode`` 173.5
 
 The block has 577 signal pins, 401 on the west edge, 67 on the east edge and 109 on
-the south edge. The flow now places the report pins only below the memory column that
-lines the east edge, at 112.48 um and lower, so a rebuilt block will not keep the
-finish-8b span of that group.
+the south edge. The report pins are placed below the memory column that lines the
+east edge, whose lowest memory starts at y = 114.48 um in clean-9, so the whole
+group lies between 106.1 and 112.5 um.
 
 The 16 unread inputs are ``haddr[1:0]``, ``htrans[0]`` and ``hwdata`` bits 11, 14,
 15 and 22 to 31. They connect to no cell inside the block, so the pin placer put them
@@ -116,9 +117,9 @@ Power
 Supply pins
 ~~~~~~~~~~~
 
-``VDD`` and ``VSS`` are the vertical M9 straps of the block's mesh. Each strap is
-1.6 um wide and runs from y = 2.151 to y = 367.209 um. The two nets alternate, each
-at a pitch of 10.8 um.
+``VDD`` and ``VSS`` are the vertical M9 straps of the block's mesh. In the final DEF
+of clean-9 each strap is 1.6 um wide and runs from y = 2.151 to y = 367.209 um. The
+two nets alternate, each at a pitch of 10.8 um.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +141,7 @@ Sign-off feeds the straps at points under 16 um bumps, 50 um apart on each rail.
 bumps stand on a lattice of 25 um centred on the die, ``VDD`` on the even columns of
 the even rows and ``VSS`` on the odd columns of the odd rows. Each bump is moved
 across onto the nearest strap of its net, and the strap points under its pad become
-feed points.
+feed points. The bump step of ``make signoff`` gives these figures for clean-9.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,8 @@ The specification allows a static drop of 3% of the supply on each rail, which i
 21 mV at 0.7 V, with 3 mW for each memory and all memories active. Sign-off analyses
 the static drop of the block alone, with ideal supplies at the feed points.
 
+.. signoff-9: renew
+
 .. list-table::
    :header-rows: 1
 
@@ -185,6 +188,8 @@ the static drop of the block alone, with ideal supplies at the feed points.
      - 1.66% (11.6 mV)
      - 55%
      - ``clkbuf_leaf_54_lanes[0].lane_clk`` at (117.6, 161.5) um
+
+.. signoff-9: renew
 
 If the chip keeps the same 3% from its bumps to the block's cells, about 8.6 mV on
 ``VDD`` and 9.4 mV on ``VSS`` are left for the bumps and the package. The block draws
@@ -207,36 +212,43 @@ Clocks
      - south edge, x = 39.1 um, M5
      - 1,000 ps
      - 10,000 ps
-     - 450.7 / 348.9 / 291.8
-     - 129.3 over 12,279 pins
+     - 447.6 / 345.7 / 288.5
+     - 101.1 over 12,279 pins
    * - ``hclk``
-     - south edge, x = 216.1 um, M5
+     - south edge, x = 216.3 um, M5
      - 4,000 ps, asynchronous to ``clk``
      - 10,000 ps
-     - 68.0 / 50.2 / 39.8
-     - 2.8 over 88 pins
+     - 70.1 / 52.1 / 41.7
+     - 5.3 over 88 pins
 
 Insertion is the mean clock arrival at the flops and skew the spread over every
 clock pin, memories included, as the project's clock check
 (``flow/checks/clock_report.tcl``) takes them on the final database and parasitics of
-finish-8b. The check gives identical figures on finish-8, the same layout before the
-ECO. At SS the memory clock pins of ``clk`` arrive at 459.8 to 525.3 ps.
+clean-9. At SS the memory clock pins of ``clk`` arrive at 439.9 to 513.7 ps.
+
+.. signoff-9: add the mean clock arrival at the port registers at SS as sign-off
+   measures it
 
 Each input and output budget is taken from the mean clock arrival at the block's own
-port registers, which sign-off measured at 450.7 ps at SS in signoff-8b. Treat the
-``clk`` pin as a sink with that insertion delay when you balance the chip tree, so
-that the registers outside see their clock at the same time as the block's port
-registers. Those registers stand within 47.4 ps of the mean at SS, which passes
-sign-off's 50 ps and misses the specification's 30 ps.
+port registers. In clean-9 the clock check puts the 478 port registers of ``clk``
+within 22.3 ps of the flop mean of 447.6 ps at SS, which meets the specification's
+30 ps, and the 36 of ``hclk`` within 2.8 ps. Treat the ``clk`` pin as a sink with that
+insertion delay when you balance the chip tree, so that the registers outside see
+their clock at the same time as the block's port registers.
 
-The ``clk`` tree is built on LVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` from a
-``BUFx12`` root, and five clock gates stop the lanes, the combiner and the search
-unit when they are idle.
+The clock trees of clean-9 are built from 207 LVT ``BUFx12`` and 798 LVT ``BUFx8``,
+with ``BUFx12`` roots. Between the ``clk`` pin and its roots, timing repair placed a
+chain of three SLVT ``BUFx12f``, and the first of them is the only cell that the pin
+drives. Five clock gates stop the lanes, the combiner and the search unit when they
+are idle.
 
-Two clock targets are still open in signoff-8b. The skew of ``clk`` is 129.3 ps at
-SS against the specification's 30 ps, between the packer's flops and the last store
-memory. Five lane 0 flops of one leaf see 104.9 ps of clock slew at TT against
-60 ps. Setup and hold are met with both in signoff-8b.
+One clock target is still open in clean-9. The skew of ``clk`` is 101.1 ps at SS
+against the specification's 30 ps, between ``u_combiner.t_1[2]_reg`` and the store
+memory ``u_snapshot_store.g_sram[1]``. No flop clock pin is over the 60 ps slew limit
+at TT in the project's own TT timing of clean-9. The clock pin of the store memory
+``g_sram[9]`` reads 124.3 ps, within the 227 ps ``default_max_transition`` of the
+memory's Liberty view. Setup and hold are met with this skew at the finish stage of
+clean-9, at +6.0 ps setup at SS and +1.4 ps hold at FF on its own extraction.
 
 Resets
 ------
@@ -300,10 +312,11 @@ reaches ``hclk`` logic without a flop in between.
 Scan test
 ---------
 
-Every flop outside the synchronizers is an ``SDFHx1`` scan flop, 12,331 in all, with
-14 synchronizer flops left out of the chains. The chains are stitched by location in
-the layout, so the RTL ties ``scan_out`` low and only the final netlist carries the
-chains.
+Every flop outside the synchronizers is an ``SDFH`` scan flop, 12,331 in all in
+clean-9, with the 14 synchronizer flops (``DFFHQNx1``) left out of the chains. Of the
+scan flops, 11,939 are ``SDFHx1`` and 392 were sized up to ``SDFHx2``, ``SDFHx3`` or
+``SDFHx4`` by repair. The chains are stitched by location in the layout, so the RTL
+ties ``scan_out`` low and only the final netlist carries the chains.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +336,7 @@ chains.
 
    * - Chains
      - Clock
-     - Flops a chain
+     - Flops a chain (clean-9)
      - Inversion from ``scan_in`` to ``scan_out``
    * - 0 to 5
      - ``clk``
@@ -338,16 +351,21 @@ chains.
      - 80
      - none
 
-``SDFHx1`` has only an inverted output, so every stage inverts, and the state of the
-flop at position j is inverted j times from ``scan_in``. The flow writes the order of
-every chain, with the inversions at each flop, to ``build/flow/place/scan_chains.txt``.
+Every ``SDFH`` size has only an inverted output (``QN``), so every stage inverts, and
+the state of the flop at position j is inverted j times from ``scan_in``. The flow
+writes the order of every chain, with the inversions at each flop, to
+``build/flow/place/scan_chains.txt``.
 
 Shift is timed at 100 MHz on both clocks, with 4 ns input and output budgets at the
-tester. The project's scan simulation shifted 2,007 cycles through all eight chains
-of the final netlist and passed in the make of signoff-8b. The memories take no part
-in the test, because ``test_mode`` disables them. A capture cycle (``test_mode``
-high, ``scan_en`` low) has no constraint set of its own, so its timing is not signed
-off.
+tester. The memories take no part in the test, because ``test_mode`` disables them.
+A capture cycle (``test_mode`` high, ``scan_en`` low) has no constraint set of its
+own, so its timing is not signed off.
+
+.. signoff-9: renew
+
+The project's scan simulation shifted 2,007 cycles through all eight chains of the
+final netlist and passed in the make of signoff-8b. It has not been run on the
+netlist of clean-9.
 
 Timing constraints
 ------------------
@@ -410,11 +428,16 @@ Both modes carry the same exceptions between the clocks.
 
 The reset pins are timed as ordinary inputs of their own clocks. A
 ``set_max_delay`` on them would have to hold the outside delay as well, and half an
-``hclk`` period is already longer than the 1 ns crossing limit. Sign-off counted 12
-exceptions in the two modes in signoff-8b, each with its reason.
+``hclk`` period is already longer than the 1 ns crossing limit.
+
+.. signoff-9: renew
+
+Sign-off counted 12 exceptions in the two modes in signoff-8b, each with its reason.
 
 Signed-off timing
 ~~~~~~~~~~~~~~~~~
+
+.. signoff-9: renew
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +454,8 @@ Signed-off timing
    * - Shift setup, SS
      - +334 ps
      - ``u_cdc_bridge.host_wdata[2]_reg`` to ``u_regfile.k0_q[4]_reg``
+
+.. signoff-9: renew
 
 The worst hold path starts at a ``chest_data`` input. The check assumes that
 ``chest_data`` changes no earlier than the clock edge at the block's port registers
@@ -463,9 +488,12 @@ You need the tools of the ASAP7 machine, with the platform read in place from
      - Every stage from the committed files, the feed points, the views, the
        project's own checks and ``signoff run signoff/shimmy_csi.toml``
    * - ``make signoff THREADS=12 RECORD=1``
-     - The same, with the run's figures written to ``runs/signoff.csv``
+     - The same, with the run's figures written to ``runs/signoff.csv`` and the
+       committed views renewed
    * - ``make views``
      - The hand-off views from the final database of the last finish stage
+   * - ``make views RECORD=1``
+     - The same, with the committed abstract and timing models renewed
    * - ``make finish``
      - The final database, DEF, netlist, parasitics and GDS
    * - ``signoff run signoff/shimmy_csi.toml -j 12 --out build/signoff-all``
@@ -474,31 +502,72 @@ You need the tools of the ASAP7 machine, with the platform read in place from
      - One check or group while you work, which is no sign-off
 
 A stage is rebuilt only when its inputs change, so ``make signoff`` on a built tree
-runs only what is out of date. A full run from a clean checkout took about three
-and a half hours on 12 threads and about 40 GB of memory in clean-8, most of it in
-detailed routing. Every sign-off run empties its output folder first, so give each
-run its own ``--out`` folder. The last line of a run is its verdict, and only
-``SIGNOFF PASS`` is signed off. signoff-8b ended ``SIGNOFF OPEN``, with three checks
-on the pending list: clocks (the clock-pin slew above), electrical (one pin at
-320.4 ps against the 320 ps slew limit at SS) and routing (one M2 spacing violation
-at a memory pin).
+runs only what is out of date. In clean-9 detailed routing took 97 minutes on
+12 threads with a peak of 41.3 GB of memory. clean-9 was started again once after
+its global route stopped, keeping the stages before global route, so it gives no
+total time for a run in one go. Every sign-off run empties its output folder first,
+so give each run its own ``--out`` folder. The last line of a run is its verdict, and
+only ``SIGNOFF PASS`` is signed off.
+
+.. signoff-9: renew
+
+signoff-8b ended ``SIGNOFF OPEN`` on the layout of finish-8b, with three checks on
+the pending list: clocks (104.9 ps of clock-pin slew on five lane 0 flops at TT
+against 60 ps), electrical (one pin at 320.4 ps against the 320 ps slew limit at SS)
+and routing (one M2 spacing violation at a memory pin).
 
 Hand-off views
 --------------
 
-.. The file list of build/views is to be completed once make views is reworked.
-   Keep the names exactly as flow/scripts/views.tcl writes them.
-
 ``make views`` writes the hand-off views into ``build/views`` from the final database
-and its extracted parasitics, with each timing model in a session of its own. The
-finish stage streams the GDS into ``build/flow/final``. The set contains these kinds
-of file:
+of the finish stage and its extraction. Each timing model is written in a session of
+its own.
 
-* the GDS of the block,
-* the LEF abstract,
-* the Liberty timing models, one for the slow corner and one for the fast corner,
-* the final netlist, without fill cells,
-* the parasitics in SPEF for each corner, from one extraction,
-* the functional and shift constraints as the block was timed.
+.. list-table::
+   :header-rows: 1
 
-The file names will be listed here with the reworked views stage.
+   * - File
+     - Contents
+   * - ``shimmy_csi.gds``
+     - Layout of the block, as the finish stage streamed it into
+       ``build/flow/final``
+   * - ``shimmy_csi.lef``
+     - Abstract with the occupied layers bloated into obstructions
+   * - ``shimmy_csi.v``
+     - Final netlist without the fill cells
+   * - ``shimmy_csi_nominal.spef``
+     - Parasitics of the single extraction corner, used by both timing models
+   * - ``shimmy_csi_func.sdc``
+     - Functional constraints as the block was timed
+   * - ``shimmy_csi_shift.sdc``
+     - Scan shift constraints as the block was timed
+   * - ``shimmy_csi_slow.lib``
+     - Timing model at SS (library ``shimmy_csi_slow``)
+   * - ``shimmy_csi_fast.lib``
+     - Timing model at FF (library ``shimmy_csi_fast``)
+
+There is one SPEF and not one for each corner. The kit's extraction rules hold a
+single corner, so the finish stage extracts once, and the slow and the fast model are
+both timed with that one set of parasitics.
+
+The two SDC files are written by the timer from the project's constraints. The port
+budgets of the constraints come from procedures of the sign-off tool, which the
+written copies resolve into plain commands, so each file stands alone. The views
+stage fails if either copy sources a file or names an absolute path.
+
+Each model is written with only its own corner's cell libraries loaded, because with
+several corners loaded a model takes the slow corner's clock-to-output at the fast
+corner as well. The model is timed from the functional constraints without their
+``set_driving_cell`` commands, because the driver of the clock port would otherwise
+add about 25 ps to every arc. The timer sets the constraints' derates aside while it
+writes a model, so the memories' typical-only view is derated as in the constraints
+(0.90 early and 1.10 late) in two Liberty copies, read for early and late delays. In
+clean-9 both sessions report the memory's clock-to-output arc at 196.2 ps early and
+239.8 ps late. The 5% derate on cells and nets is left out of the models, so apply
+your own derates to their arcs.
+
+The abstract and both timing models are also committed under ``views/``. Sign-off
+compares each committed copy with the one rebuilt in ``build/views`` (the
+``[[rebuilt]]`` entries of ``signoff/shimmy_csi.toml``), so a rebuild that changes
+them fails that comparison. ``make views RECORD=1`` renews the committed copies, and
+without ``RECORD`` they are left alone. The committed copies are those of clean-9.
