@@ -171,29 +171,25 @@ The specification allows a static drop of 3% of the supply on each rail, which i
 21 mV at 0.7 V, with 3 mW for each memory and all memories active. Sign-off analyses
 the static drop of the block alone, with ideal supplies at the feed points.
 
-.. signoff-9: renew
-
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Drop (signoff-8b)
+     - Drop (signoff-9b)
      - Share of the 3% budget
      - Worst point
    * - ``VDD``
-     - 1.76% (12.4 mV)
-     - 59%
-     - ``lanes[0].u_lane/wire11966`` at (100.1, 146.6) um
+     - 1.95% (13.7 mV)
+     - 65%
+     - ``lanes[0].u_lane/_28244_`` at (99.2, 138.5) um
    * - ``VSS``
-     - 1.66% (11.6 mV)
-     - 55%
-     - ``clkbuf_leaf_54_lanes[0].lane_clk`` at (117.6, 161.5) um
+     - 1.99% (13.9 mV)
+     - 66%
+     - ``lanes[0].u_lane/wire12591`` at (98.8, 138.8) um
 
-.. signoff-9: renew
-
-If the chip keeps the same 3% from its bumps to the block's cells, about 8.6 mV on
-``VDD`` and 9.4 mV on ``VSS`` are left for the bumps and the package. The block draws
-197.0 mW at TT on the workload (signoff-8b), 128.4 mW of it in the memories, which is
+If the chip keeps the same 3% from its bumps to the block's cells, about 7.3 mV on
+``VDD`` and 7.1 mV on ``VSS`` are left for the bumps and the package. The block draws
+197.7 mW at TT on the workload (signoff-9b), 128.4 mW of it in the memories, which is
 about 280 mA at 0.7 V.
 
 Clocks
@@ -226,13 +222,12 @@ clock pin, memories included, as the project's clock check
 (``flow/checks/clock_report.tcl``) takes them on the final database and parasitics of
 clean-9. At SS the memory clock pins of ``clk`` arrive at 439.9 to 513.7 ps.
 
-.. signoff-9: add the mean clock arrival at the port registers at SS as sign-off
-   measures it
-
 Each input and output budget is taken from the mean clock arrival at the block's own
-port registers. In clean-9 the clock check puts the 478 port registers of ``clk``
-within 22.3 ps of the flop mean of 447.6 ps at SS, which meets the specification's
-30 ps, and the 36 of ``hclk`` within 2.8 ps. Treat the ``clk`` pin as a sink with that
+port registers, which sign-off measured at 447.6 ps at SS in signoff-9b. It puts the
+485 port registers of ``clk`` within 22.3 ps of that mean, which meets the
+specification's 30 ps, and the 69 of ``hclk`` within 2.8 ps of their mean of
+70.1 ps. The project's clock check, which counts 478 and 36 port registers, gives
+the same spreads. Treat the ``clk`` pin as a sink with that
 insertion delay when you balance the chip tree, so that the registers outside see
 their clock at the same time as the block's port registers.
 
@@ -361,11 +356,8 @@ tester. The memories take no part in the test, because ``test_mode`` disables th
 A capture cycle (``test_mode`` high, ``scan_en`` low) has no constraint set of its
 own, so its timing is not signed off.
 
-.. signoff-9: renew
-
 The project's scan simulation shifted 2,007 cycles through all eight chains of the
-final netlist and passed in the make of signoff-8b. It has not been run on the
-netlist of clean-9.
+final netlist of clean-9 and passed in the make of signoff-9a.
 
 Timing constraints
 ------------------
@@ -430,37 +422,38 @@ The reset pins are timed as ordinary inputs of their own clocks. A
 ``set_max_delay`` on them would have to hold the outside delay as well, and half an
 ``hclk`` period is already longer than the 1 ns crossing limit.
 
-.. signoff-9: renew
-
-Sign-off counted 12 exceptions in the two modes in signoff-8b, each with its reason.
+Sign-off counted 12 exceptions in the two modes in signoff-9b, each with its reason.
 
 Signed-off timing
 ~~~~~~~~~~~~~~~~~
 
-.. signoff-9: renew
-
 .. list-table::
    :header-rows: 1
 
-   * - Check (signoff-8b)
+   * - Check (signoff-9b)
      - Worst slack
      - Path
    * - Functional setup, SS
-     - +6.7 ps
-     - ``u_sequencer.srch_in_index[8]_reg`` to ``u_search.energy[570]_reg``
+     - +6.0 ps
+     - ``u_sequencer.project_phase_reg`` to ``u_beam_buffer.u_weight.u_macro/addr_in[3]``
    * - Functional hold, FF
-     - +2.0 ps
-     - ``chest_data[238]`` to ``u_ingest.chest_pin_data[238]_reg``
+     - +1.4 ps
+     - ``lanes[2].u_lane/u_square_tree.staged[108]_reg`` to
+       ``u_sequencer.cube_word[76]_reg/SI``
+   * - Output setup, SS
+     - +18.6 ps
+     - ``u_combiner.word_0[66]_reg`` to ``scan_out[5]``
+   * - Output hold, FF
+     - +43.5 ps
+     - ``u_ingest.wt_ready_reg`` to ``wt_ready``
    * - Shift setup, SS
-     - +334 ps
-     - ``u_cdc_bridge.host_wdata[2]_reg`` to ``u_regfile.k0_q[4]_reg``
+     - +372 ps
+     - ``u_cdc_bridge.host_addr[0]_reg`` to ``u_regfile.dbg_part_q[1]_reg``
 
-.. signoff-9: renew
-
-The worst hold path starts at a ``chest_data`` input. The check assumes that
-``chest_data`` changes no earlier than the clock edge at the block's port registers
-(a minimum delay of 0 from their mean arrival), and with 2.0 ps of margin at FF your
-source must keep to that.
+The worst setup path ends at a memory, so its figure is an estimate (see below).
+Input hold is checked with a minimum delay of 0 from the mean clock arrival at the
+port registers, so your sources must not change before that edge. Hold at FF has
+1.4 ps of margin over the whole block.
 
 Estimates
 ~~~~~~~~~
@@ -509,12 +502,10 @@ total time for a run in one go. Every sign-off run empties its output folder fir
 so give each run its own ``--out`` folder. The last line of a run is its verdict, and
 only ``SIGNOFF PASS`` is signed off.
 
-.. signoff-9: renew
-
-signoff-8b ended ``SIGNOFF OPEN`` on the layout of finish-8b, with three checks on
-the pending list: clocks (104.9 ps of clock-pin slew on five lane 0 flops at TT
-against 60 ps), electrical (one pin at 320.4 ps against the 320 ps slew limit at SS)
-and routing (one M2 spacing violation at a memory pin).
+signoff-9b ended ``SIGNOFF PASS`` on the layout of clean-9. A sign-off run needs
+about 27 GB of memory in its routing check, so run one at a time on a 47 GB machine.
+signoff-9a, run beside signoff-9b, lost a routing tile to the kernel's out-of-memory
+killer.
 
 Hand-off views
 --------------

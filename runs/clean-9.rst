@@ -77,8 +77,7 @@ pin over 60 ps; the memory clock pins of ``g_sram[9]`` and ``g_sram[1]`` read 12
 60.4 ps. ``make views RECORD=1`` wrote the hand-off folder and renewed the committed
 abstract and timing models under views/.
 
-Not run: the sign-off run of ``make signoff`` on this layout, the scan shift and
-four-state reset simulations of its own checks, and the release run. The run was
-stopped after the views at the end of the session's time, so no sign-off verdict and
-no renewed runs/signoff.csv stand for clean-9. The build folder holds the final
-database; ``make signoff`` resumes there at the views.
+The sign-off runs of this layout, the scan shift and four-state reset simulations
+of the own checks, and the release run are in signoff-9. The own checks of signoff-9a
+passed except the clock check (the 30 ps skew), and signoff-9b ended ``SIGNOFF
+PASS``.

@@ -284,7 +284,7 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 610 cells swapped, none added
      - as route-8
    * - clean-9 (commit 7cc40f2, 12 threads, resumed at global route)
-     - hand-off views; sign-off not run
+     - hand-off views
      - +6.0 slow after the ECO (own extraction), -59.3 before
      - 0.0
      - +30.5 slow, +1.4 fast (own extraction)
@@ -292,6 +292,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0
      - 142,695 logic cells, 14,765 taps
      - 51,950 cells and macros
+   * - signoff-9b (clean-9, ``--record``)
+     - SIGNOFF PASS
+     - +6.0 slow
+     - 0.0
+     - +30.5 slow, +16.1 typical, +1.4 fast
+     - as clean-9
+     - 0 (router and rule deck)
+     - 142,695 placed
+     - 20,621 cells, 30,899 macros
 
 Run records
 -----------
@@ -333,3 +342,4 @@ beside them.
 * `cts-9 <cts-9.rst>`_: clock-pin slew bound in the tree stage and skew attempts on clean-8's placement (cts-9a to cts-9c)
 * `groute-9 <groute-9.rst>`_: GRT-0228 in setup repair inside the incremental router, with clean-9 up to it
 * `clean-9 <clean-9.rst>`_: the clean rebuild to the hand-off views, routed with no violation
+* `signoff-9 <signoff-9.rst>`_: the sign-off runs of clean-9 (signoff-9a to signoff-9c)
