@@ -599,7 +599,7 @@ Liberty view, read for late and for early delays. The session prints one memory'
 clock-to-output at both ends and fails unless the late one is the larger. The cells'
 on-chip derate is left to the top level.
 
-The LEF and both models are also committed under ``views/`` (from finish-8b), and
+The LEF and both models are also committed under ``views/`` (from clean-9), and
 sign-off's rebuilt check compares them with the built ones. ``make views RECORD=1``
 renews the committed copies. Without it they are left alone, so that a change in the
 views fails the comparison.

@@ -239,11 +239,12 @@ are idle.
 
 One clock target is still open in clean-9. The skew of ``clk`` is 101.1 ps at SS
 against the specification's 30 ps, between ``u_combiner.t_1[2]_reg`` and the store
-memory ``u_snapshot_store.g_sram[1]``. No flop clock pin is over the 60 ps slew limit
-at TT in the project's own TT timing of clean-9. The clock pin of the store memory
-``g_sram[9]`` reads 124.3 ps, within the 227 ps ``default_max_transition`` of the
-memory's Liberty view. Setup and hold are met with this skew at the finish stage of
-clean-9, at +6.0 ps setup at SS and +1.4 ps hold at FF on its own extraction.
+memory ``u_snapshot_store.g_sram[1]``. Sign-off measures the clock slew at the
+flops, which is 36.8 ps at most at TT in signoff-9b against the 60 ps limit. The
+clock pin of the store memory ``g_sram[9]`` reads 124.3 ps in the project's own TT
+timing of clean-9, within the 227 ps ``default_max_transition`` of the memory's
+Liberty view. Setup and hold are met with this skew in signoff-9b, at +6.0 ps setup
+at SS and +1.4 ps hold at FF.
 
 Resets
 ------
