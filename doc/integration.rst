@@ -503,7 +503,10 @@ total time for a run in one go. Every sign-off run empties its output folder fir
 so give each run its own ``--out`` folder. The last line of a run is its verdict, and
 only ``SIGNOFF PASS`` is signed off.
 
-signoff-9b ended ``SIGNOFF PASS`` on the layout of clean-9. A sign-off run needs
+signoff-9b ended ``SIGNOFF PASS`` on the layout of clean-9, and so did its release
+run signoff-9c with ``--release``. The specification's 30 ps clock skew and 40 s
+bench run time, which sign-off does not judge, are still open, so release 1.0 is not
+signed off. A sign-off run needs
 about 27 GB of memory in its routing check, so run one at a time on a 47 GB machine.
 signoff-9a, run beside signoff-9b, lost a routing tile to the kernel's out-of-memory
 killer.

@@ -301,6 +301,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 (router and rule deck)
      - 142,695 placed
      - 20,621 cells, 30,899 macros
+   * - signoff-9c (clean-9, ``--release``)
+     - SIGNOFF PASS with the release bars, record reproduced
+     - +6.0 slow
+     - 0.0
+     - +30.5 slow, +16.1 typical, +1.4 fast
+     - as clean-9
+     - 0 (router and rule deck)
+     - 142,695 placed
+     - 20,621 cells, 30,899 macros
 
 Run records
 -----------

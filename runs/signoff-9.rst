@@ -8,8 +8,8 @@ signoff-9a is the ``make signoff THREADS=12`` of commit b1f0308 on clean-9's bui
 It wrote the views again (equal to the committed ones), ran the project's own checks
 and then ``signoff run signoff/shimmy_csi.toml -j 12`` from 03:48. signoff-9b is
 ``signoff run -j 6 --record`` from 03:59, started beside signoff-9a in a second
-checkout of the same commit. signoff-9c is the release run (see the end of this
-record).
+checkout of the same commit. signoff-9c is ``signoff run -j 12 --release`` from
+05:40 in that second checkout at commit c897d93, which holds signoff-9b's record.
 
 signoff-9a
 ----------
@@ -128,3 +128,22 @@ clock check gives 101.1 ps at SS) and the bench run time, which sign-off reports
 a note (55 s in all, taken while a second sign-off ran) against the specification's
 40 s. The DRC deck ran on 185 of the die's 925 windows, as sign-off draws them, and
 130,375 markers of the 18 rules that stock blocks also break were not judged.
+
+signoff-9c
+----------
+
+The release run had the machine to itself apart from one CI run in its first
+25 minutes. It applied the release bars and compared its figures with those that
+signoff-9b recorded::
+
+    PASS  routing      5 of 5 items passed, 5424 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS shimmy_csi: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal signoff-9b's. The record check passing here shows that a second
+run on the same build reproduces runs/signoff.csv. It does not show that a second
+rebuild from an empty folder does, which no run has tried since the record was
+renewed.
+
+The sign-off command judges neither of the two targets that stay open, the 30 ps
+clock skew and the 40 s bench run time, so its release bars pass with them open.
