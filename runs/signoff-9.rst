@@ -147,3 +147,12 @@ renewed.
 
 The sign-off command judges neither of the two targets that stay open, the 30 ps
 clock skew and the 40 s bench run time, so its release bars pass with them open.
+
+Fresh clone
+-----------
+
+After these runs, ``.ci/run`` with an empty ``HOME`` ended ``11 passed, 0 failed`` in
+1,058 s on commit 3efa25c, alone on the machine. In a fresh clone of commit 6f4364d
+with an empty build folder, ``make synth`` took 6 min 37 s and wrote a netlist of
+111,223 cells, byte for byte equal to that of clean-9. The rest of the README's
+commands were not run again in a fresh clone after clean-9.
