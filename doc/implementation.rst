@@ -45,7 +45,7 @@ Running the flow
    * - ``make check-floorplan``
      - Floorplan and scan targets on the placed database
    * - ``make check-faults``
-     - Each check run on its bad input under ``tests/faults/``
+     - Each check run on its bad input (``tests/faults/``, inputs in ``tests/cases/faults/``)
 
 Each stage starts from the database of the stage before. A stage is rebuilt only
 when the contents of its inputs change (scripts, netlist, constraints, the previous
@@ -649,7 +649,8 @@ the limits in ``flow/config.mk``:
      - seven on ``clk`` within 10% of each other and one on ``hclk``, connected as
        recorded, covering every scan flop, none ending on a synchronizer
 
-``make check-faults`` runs each check on the bad inputs under ``tests/faults/``
+``make check-faults`` runs the fault tests under ``tests/faults/`` on their bad inputs
 (a netlist with the withdrawn shape, a missing file, a log with an unmatched
 constraint, and a database with a rotated memory, a pin on the wrong edge and a die
-one site wider) and fails unless every check fails on its fault.
+one site wider) and fails unless every check fails on its fault. The bad netlist and
+log are kept in ``tests/cases/faults/``.

@@ -24,11 +24,11 @@ expect_fail() {
 }
 
 # Withdrawn shape in a netlist, and a file that is missing
-expect_fail withdrawn_netlist "FAIL.*fakeram7_256x256" flow/checks/withdrawn_shape tests/faults/withdrawn_netlist.v
+expect_fail withdrawn_netlist "FAIL.*fakeram7_256x256" flow/checks/withdrawn_shape tests/cases/faults/withdrawn_netlist.v
 expect_fail withdrawn_missing "FAIL.*missing" flow/checks/withdrawn_shape "$out/no_such.def"
 
 # SDC object that matches nothing
-expect_fail unmatched_sdc "FAIL.*match nothing" flow/checks/log_scan tests/faults/unmatched_sdc.log
+expect_fail unmatched_sdc "FAIL.*match nothing" flow/checks/log_scan tests/cases/faults/unmatched_sdc.log
 
 # Floorplan with a rotated memory, a pin on the wrong edge and a wider die
 good=${FAULT_GOOD_DB:-build/flow/ci/shimmy_csi.odb}
