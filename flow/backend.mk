@@ -48,6 +48,9 @@ PORT_SKEW_LIMIT  := 30
 # ECO round: parasitics from sign-off when given, else extracted from the routed database
 ECO_SPEF_DIR    ?=
 ECO_HOLD_MARGIN := 5
+# Routing ECO: hold buffer at an endpoint under the margin, and the setup slack at SS it needs to take one
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+ECO_HOLD_SETUP_ROOM := 60
 ECO_SETUP_MARGIN := 5
 # vt: threshold-voltage swaps for setup only, with no new routing; full: every repair and an incremental route,
 # whose detailed route stopped twice on DRT-1231 in the clean rebuild of eco-7
@@ -56,7 +59,7 @@ ECO_MODE        ?= vt
 FINISH_FROM     ?= eco
 
 export GROUTE_SLEW_MARGIN CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE LEAF_REACH PORT_CLOCK_OFF PORT_LEAF_ADD GROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
-export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_MODE FINISH_FROM
+export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM ECO_SETUP_MARGIN ECO_MODE FINISH_FROM
 
 .PHONY: cts balance groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
 
@@ -103,7 +106,7 @@ route: $(ROUTE_OUT)
 # Timing ECO on the routed database: extraction in a session of its own, then repair and an incremental route
 ECO_OUT := $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/inputs.md5: $(ROUTE_OUT) FORCE
-	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(ECO_MODE) $(SETUP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
+	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(ECO_MODE) $(SETUP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_SETUP_ROOM) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
 $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	rm -f $@ $(BUILD)/eco/route.spef
 	if [ -z "$(ECO_SPEF_DIR)" ]; then \

@@ -1,4 +1,7 @@
 # Shimmy-CSI routing ECO
+# Routes again the nets that the detailed router left in violation, sizes up the drivers that the swap round left
+# over the slew limit, and puts a hold buffer ahead of each endpoint that misses hold at FF by the routed
+# parasitics.
 
 source [file dirname [info script]]/common.tcl
 
@@ -33,8 +36,41 @@ foreach name [split [string trim [read $handle]] \n] {
     lappend drivers $inst
 }
 close $handle
-puts "eco: [llength $dirty] nets with routing violations, [llength $drivers] drivers to size up"
-if {[llength $dirty] == 0 && [llength $drivers] == 0} {
+
+# Time the swapped database with the routed parasitics, which the swaps leave valid since no wire moved
+set spef_dir $::env(ECO_SPEF_DIR)
+foreach {corner name} {slow SS fast FF} {
+    if {$spef_dir ne ""} {
+        set spef $spef_dir/$name.spef
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    } else {
+        set spef $out/route.spef
+    }
+    require {[file exists $spef]} "$spef is missing"
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+
+# Endpoints under the hold margin at FF, with their hold and setup slack
+# Detailed routing can leave hold misses that the repair at global route did not foresee (clean-10: -18.5 ps at
+# FF into a store memory's data pin, behind a repair buffer of the global route). The vt swaps add no delay, so
+# they are mended here by buffers at the endpoint, where only that endpoint's paths are slowed.
+proc hold_misses {} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_HOLD_MARGIN)] {
+        # The slack property of a path end crashes the timer in this release; the pin's slacks are read instead
+        # (hold is worst at FF, setup at SS).
+        set pin [get_property $path endpoint]
+        lappend misses [list $pin [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+    return $misses
+}
+set misses [hold_misses]
+puts "eco: [llength $dirty] nets with routing violations, [llength $drivers] drivers to size up,\
+    [llength $misses] endpoints under the hold margin of $::env(ECO_HOLD_MARGIN) ps at FF"
+if {[llength $dirty] == 0 && [llength $drivers] == 0 && [llength $misses] == 0} {
     puts "eco: nothing to route again"
     exit
 }
@@ -73,10 +109,61 @@ foreach inst $drivers {
     incr sized
 }
 
-# Legalize only the resized cells
+# Hold buffers at the endpoints, a round at a time
+# Each round puts one buffer ahead of every endpoint still under the margin, at the endpoint's pin, and times
+# again. An endpoint whose setup slack at SS could not take another buffer is left and reported. The nets that
+# a buffer splits have no extracted parasitics until the finish stage, so the rounds count their wire as nothing
+# and err toward one buffer more.
+set hold_cell [get_lib_cells */$::env(ECO_HOLD_BUFFER)]
+require {[llength $hold_cell] > 0} "no hold buffer $::env(ECO_HOLD_BUFFER)"
+set hold_cell [lindex $hold_cell 0]
+set inserted 0
+set refused {}
+for {set round 1} {$round <= 4 && [llength $misses] > 0} {incr round} {
+    set added 0
+    foreach miss $misses {
+        lassign $miss pin hold setup
+        set name [get_full_name $pin]
+        if {$name in $refused} continue
+        if {[get_property $pin is_port]} {
+            lappend refused $name
+            puts [format "eco: %s hold %.1f ps left, an output port takes no buffer here" $name $hold]
+            continue
+        }
+        if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
+            lappend refused $name
+            puts [format "eco: %s hold %.1f ps left, setup %.1f ps at SS leaves no room for a buffer" $name $hold $setup]
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        require {$iterm ne "NULL" && $iterm ne ""} "no database pin for the endpoint $name"
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set dbu [$block getDbUnitsPerMicron]
+        incr inserted
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+        puts [format "eco: round %d, %s hold %.1f ps, setup %.1f ps at SS, eco_hold_%d inserted" $round $name \
+            $hold $setup $inserted]
+        incr added
+    }
+    if {$added == 0} break
+    set misses [hold_misses]
+}
+foreach miss $misses {
+    lassign $miss pin hold setup
+    puts [format "eco: %s left at %.1f ps of hold at FF by the estimate" [get_full_name $pin] $hold]
+}
+puts [format "eco: %d hold buffers inserted, slow setup %.1f ps, fast hold %.1f ps by the estimate" $inserted \
+    [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+
+# Legalize only the resized and new cells
 set held {}
 foreach inst [$block getInsts] {
-    if {[lindex [dict get $placed [$inst getName]] 0] eq [$inst getMaster] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $placed [$inst getName]] && [lindex [dict get $placed [$inst getName]] 0] eq [$inst getMaster]
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -88,9 +175,10 @@ foreach inst $held {
 set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
 require {!$illegal} "check_placement: $message"
 
-# Rip up the violating nets and every net on a resized or moved cell
+# Rip up the violating nets and every net on a new, resized or moved cell
 foreach inst [$block getInsts] {
-    if {[dict get $placed [$inst getName]] ne [list [$inst getMaster] [$inst getLocation]]} {
+    if {![dict exists $placed [$inst getName]]
+            || [dict get $placed [$inst getName]] ne [list [$inst getMaster] [$inst getLocation]]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -105,7 +193,7 @@ foreach net $dirty {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $sized drivers sized up, [llength $dirty] nets to route again ([elapsed])"
+puts "eco: $sized drivers sized up, $inserted hold buffers, [llength $dirty] nets to route again ([elapsed])"
 
 # Route the changes
 # A pin near the changes can lose its access point (DRT-1231) on a net that was not touched; that net's wires are
