@@ -116,10 +116,19 @@ $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco.log | tail -20; exit 1; }
 	test -s $@
 	@# A routing ECO that stops leaves the swapped database, which sign-off then judges as it stands
+	@# A route that stops on a pin without access point saves its database and exits with status 3; a new session
+	@# takes it up, at most three times
 	if [ "$(ECO_MODE)" = vt ]; then \
-	    STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco_route.tcl > $(BUILD)/logs/7_eco_route.log 2>&1 \
-	        || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco_route.log | tail -20; echo "eco: WARNING the routing ECO stopped, the swapped database stands"; }; \
-	    grep -h "^eco:" $(BUILD)/logs/7_eco_route.log; \
+	    rm -f $(BUILD)/eco/resume.odb; \
+	    for session in 1 2 3 4; do \
+	        STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco_route.tcl > $(BUILD)/logs/7_eco_route_$$session.log 2>&1; \
+	        status=$$?; grep -h "^eco:" $(BUILD)/logs/7_eco_route_$$session.log; \
+	        [ $$status -eq 3 ] && [ $$session -lt 4 ] || break; \
+	    done; \
+	    if [ $$status -ne 0 ]; then \
+	        grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco_route_$$session.log | tail -20; \
+	        echo "eco: WARNING the routing ECO stopped, the swapped database stands"; \
+	    fi; \
 	fi
 	@grep -h "^eco:" $(BUILD)/logs/7_eco.log; cat $(BUILD)/eco/before.rpt
 eco: $(ECO_OUT)

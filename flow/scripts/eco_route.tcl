@@ -10,8 +10,18 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start}] s"
 }
 
-read_stage eco
-set block [ord::get_db_block]
+# A route that stopped on DRT-1231 is taken up again in a new session from the database it saved, since a second
+# detailed_route in the stopped session began a full route (eco-7, and 17,630 violations at 60% of its first pass in
+# clean-10's first hold ECO).
+set resume $out/resume.odb
+if {[file exists $resume]} {
+    read_db $resume
+    read_corners 1
+    set block [ord::get_db_block]
+    puts "eco: taking up the route from $resume"
+} else {
+    read_stage eco
+    set block [ord::get_db_block]
 
 # Collect the nets that the detailed router left in violation
 set dirty {}
@@ -193,29 +203,75 @@ foreach net $dirty {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: $sized drivers sized up, $inserted hold buffers, [llength $dirty] nets to route again ([elapsed])"
+
+# Rip up the nets of the cells beside each new, resized or moved cell as well, since a pin whose neighbour changed
+# can lose its access point with its old wires in place (DRT-1231)
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]
+            || [dict get $placed [$inst getName]] ne [list [$inst getMaster] [$inst getLocation]]} {
+        lappend changed_boxes [$inst getBBox]
+    }
+}
+set neighbours 0
+foreach box $changed_boxes {
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            # Clock wires stay, so that the tree's arrivals do not move
+            if {[[$iterm getMTerm] getName] in {CLK clk} || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} continue
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend dirty $net
+                incr neighbours
+            }
+        }
+    }
+}
+set dirty [lsort -unique $dirty]
+puts "eco: $sized drivers sized up, $inserted hold buffers, [llength $dirty] nets to route again,\
+    $neighbours of them beside the changed cells ([elapsed])"
+}
 
 # Route the changes
 # A pin near the changes can lose its access point (DRT-1231) on a net that was not touched; that net's wires are
 # destroyed as well and the route runs again, at most four times.
-global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion
-set attempt 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $out/drc.rpt -verbose 1}} message]} {
-    incr attempt
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    require {$attempt <= 4 && [llength $pins] > 0} "detailed route stopped: $message"
+if {[file exists $resume]} {
+    set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -signal $layers -clock $layers
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M3 $::env(ROUTE_ADJUSTMENT_LOW)
+    set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT_HIGH)
     global_route -start_incremental
+    file delete $resume
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion
+if {[catch {tee -variable route_log {detailed_route -output_drc $out/drc.rpt -verbose 1}} message]} {
+    # Rip up the nets of the pins without access point, save, and stop with status 3 for a new session
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    require {[llength $pins] > 0} "detailed route stopped: $message"
     foreach {match pin} $pins {
         set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        }
         require {$inst ne "NULL"} "no instance for the pin $pin"
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "eco: $pin has no access point, [$net getName] ripped up (attempt $attempt)"
+        puts "eco: $pin has no access point, [$net getName] ripped up, route to be taken up in a new session"
     }
-    global_route -end_incremental -congestion_report_file $out/congestion_$attempt.rpt -allow_congestion
+    write_db $resume
+    exit 3
 }
 set violations [drt::detailed_route_num_drvs]
 puts "eco: detailed route done with $violations violations ([elapsed])"
