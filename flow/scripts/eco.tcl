@@ -290,7 +290,7 @@ puts "eco: $changed nets to route again"
 # route is run again, at most four times.
 global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion
 set attempt 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $out/drc.rpt -verbose 1}} message]} {
+while {[catch {tee -variable route_log [list detailed_route -output_drc $out/drc.rpt -verbose 1]} message]} {
     incr attempt
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     require {$attempt <= 4 && [llength $pins] > 0} "detailed route stopped: $message"

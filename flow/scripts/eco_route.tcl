@@ -250,10 +250,9 @@ if {[file exists $resume]} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M3 $::env(ROUTE_ADJUSTMENT_LOW)
     set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT_HIGH)
     global_route -start_incremental
-    file delete $resume
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion
-if {[catch {tee -variable route_log {detailed_route -output_drc $out/drc.rpt -verbose 1}} message]} {
+if {[catch {tee -variable route_log [list detailed_route -output_drc $out/drc.rpt -verbose 1]} message]} {
     # Rip up the nets of the pins without access point, save, and stop with status 3 for a new session
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     require {[llength $pins] > 0} "detailed route stopped: $message"
@@ -298,6 +297,7 @@ puts $handle "router_violations $violations"
 puts $handle "unrouted_nets $open"
 close $handle
 write_stage
+file delete $resume
 if {$violations > 0} {
     puts "eco: WARNING $violations routing violations left after the routing ECO (see $out/drc.rpt)"
 }
