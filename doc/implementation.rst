@@ -33,7 +33,7 @@ Running the flow
    * - ``make groute``, ``make route``
      - Global route with slew, capacitance, setup and hold repair, then detailed route and fill
    * - ``make eco``
-     - Threshold-voltage swaps on the routed database, then the routing ECO for the drivers over the slew limit and the router's violations, in ``build/flow/eco/``
+     - Threshold-voltage swaps on the routed database, then the routing ECO for the drivers over the slew limit, the router's violations and the hold misses at FF, in ``build/flow/eco/``
    * - ``make finish``
      - Final database, DEF, netlist, parasitics, GDS and picture in ``build/flow/final/``
    * - ``make views``
@@ -531,23 +531,29 @@ It has two modes (``ECO_MODE``):
   about 40,000 violations, as many as a full route, so it is not the default.
 
 In ``vt`` mode the stage goes on with the routing ECO (``flow/scripts/eco_route.tcl``)
-on the swapped database. It takes the drivers still over the slew limit and the nets
-named in the route stage's ``drc.rpt``, and does nothing when both lists are empty.
-Otherwise it removes the fillers, sizes each driver up by one step within its family
-at the same threshold voltage, and legalizes only the resized cells. It rips up the
-nets in violation and every net on a resized or moved cell, and routes them again with
-an incremental global route and ``detailed_route``. When a pin near the changes loses
-its access point (DRT-1231), that pin's net is ripped up too and the detailed route
-runs again, at most four times. The rows are then refilled and the supplies connected.
-The script fails if any net is left without wires, and it warns when routing
-violations remain.
+on the swapped database. It takes the drivers still over the slew limit, the nets
+named in the route stage's ``drc.rpt`` and, timed with the routed parasitics, the
+endpoints under the 5 ps hold margin at FF (``ECO_HOLD_MARGIN``), and does nothing
+when all three lists are empty. Otherwise it removes the fillers, sizes each driver up
+by one step within its family at the same threshold voltage, and puts a
+``BUFx2_ASAP7_75t_R`` (``ECO_HOLD_BUFFER``) ahead of each hold endpoint at the
+endpoint's pin, a round at a time for at most four rounds, where the endpoint's setup
+slack at SS is at least 60 ps (``ECO_HOLD_SETUP_ROOM``); an endpoint without that room
+is reported and left. It legalizes only the new and resized cells, rips up the nets in
+violation, every net on a new, resized or moved cell and the nets of the cells within
+2 um of them (clock pins aside), and routes them again with an incremental global
+route and ``detailed_route``. When a pin loses its access point (DRT-1231), the
+session rips up that pin's net, saves ``resume.odb`` and exits with status 3, and make
+takes the route up in a new session, at most four sessions: a second
+``detailed_route`` in the stopped session began a full route (eco-7, clean-10). The
+rows are then refilled and the supplies connected. The script fails if any net is
+left without wires, and it warns when routing violations remain.
 
 A routing ECO that stops leaves the swapped database in place. The make prints a
 warning and goes on, so that the finish stage and sign-off judge the swaps as they
-stand. Note that the detailed route of the routing ECO takes about as much memory as
-a full route, which peaked at 40.1 GB in route-8. A trial on the eco-8b database grew
-past 35 GB in its first iteration and was stopped, so the routing ECO has not yet run
-to the end.
+stand. The detailed route of the routing ECO takes about as much memory as a full
+route: in clean-10, 14 hold buffers and 1,462 nets to route again took 28 minutes in
+the second session, at a peak of 42.1 GB.
 
 The finish stage reads the ECO's database (``FINISH_FROM``, default ``eco``).
 

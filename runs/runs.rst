@@ -310,6 +310,16 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 (router and rule deck)
      - 142,695 placed
      - 20,621 cells, 30,899 macros
+   * - clean-10 (commit 4ce207b, 12 threads, stopped after the finish stage; ECO stage
+       and views again on 4e514a5)
+     - hand-off views
+     - +4.9 slow after the ECO (own extraction), -47.8 before
+     - 0.0
+     - +34.4 slow, +6.3 fast (own extraction); -18.5 fast before the hold buffers
+     - 0 gcells
+     - 0
+     - 14 hold buffers added by the ECO
+     - 51,959 cells and macros
 
 Run records
 -----------
@@ -352,3 +362,4 @@ beside them.
 * `groute-9 <groute-9.rst>`_: GRT-0228 in setup repair inside the incremental router, with clean-9 up to it
 * `clean-9 <clean-9.rst>`_: the clean rebuild to the hand-off views, routed with no violation
 * `signoff-9 <signoff-9.rst>`_: the sign-off runs of clean-9 (signoff-9a to signoff-9c)
+* `clean-10 <clean-10.rst>`_: the clean rebuild of commit 4ce207b, whose route left a hold miss at FF, and the hold ECO that mended it
