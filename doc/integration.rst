@@ -8,9 +8,11 @@ Channel estimates and weights enter on the west edge, the report leaves on the e
 edge, and the bus, clocks, resets and test ports are on the south edge. The ports
 and registers themselves are described in Shimmy-CSI interface.
 
-Figures in this guide come from the block's latest layout, clean-9, and its
-sign-off run, signoff-9, unless another run is named. Renew them from the run that
-you integrate.
+The block's latest layout is clean-10, signed off by signoff-10. clean-10 has the
+floorplan, pins, straps and clock tree stages of clean-9 and differs from it after
+routing (14 hold buffers of the ECO stage). Figures in this guide come from clean-9
+and its sign-off runs, signoff-9, unless clean-10 or signoff-10 is named. Renew them
+from the run that you integrate.
 
 Outline and layers
 ------------------
@@ -237,14 +239,14 @@ chain of three SLVT ``BUFx12f``, and the first of them is the only cell that the
 drives. Five clock gates stop the lanes, the combiner and the search unit when they
 are idle.
 
-One clock target is still open in clean-9. The skew of ``clk`` is 101.1 ps at SS
-against the specification's 30 ps, between ``u_combiner.t_1[2]_reg`` and the store
+One clock target is still open. The skew of ``clk`` is 98.7 ps at SS in clean-10
+(101.1 ps in clean-9) against the specification's 30 ps, between ``u_combiner.t_1[2]_reg`` and the store
 memory ``u_snapshot_store.g_sram[1]``. Sign-off measures the clock slew at the
 flops, which is 36.8 ps at most at TT in signoff-9b against the 60 ps limit. The
 clock pin of the store memory ``g_sram[9]`` reads 124.3 ps in the project's own TT
 timing of clean-9, within the 227 ps ``default_max_transition`` of the memory's
-Liberty view. Setup and hold are met with this skew in signoff-9b, at +6.0 ps setup
-at SS and +1.4 ps hold at FF.
+Liberty view. Setup and hold are met with this skew in signoff-10, at +6.1 ps setup
+at SS and +6.3 ps hold at FF (signoff-9b: +6.0 and +1.4 ps).
 
 Resets
 ------
@@ -423,7 +425,7 @@ The reset pins are timed as ordinary inputs of their own clocks. A
 ``set_max_delay`` on them would have to hold the outside delay as well, and half an
 ``hclk`` period is already longer than the 1 ns crossing limit.
 
-Sign-off counted 12 exceptions in the two modes in signoff-9b, each with its reason.
+Sign-off counted 12 exceptions in the two modes in signoff-10, each with its reason.
 
 Signed-off timing
 ~~~~~~~~~~~~~~~~~
@@ -431,30 +433,34 @@ Signed-off timing
 .. list-table::
    :header-rows: 1
 
-   * - Check (signoff-9b)
+   * - Check (signoff-10)
      - Worst slack
      - Path
    * - Functional setup, SS
-     - +6.0 ps
-     - ``u_sequencer.project_phase_reg`` to ``u_beam_buffer.u_weight.u_macro/addr_in[3]``
+     - +6.1 ps
+     - ``chest_data[204]`` to ``u_ingest.chest_pin_data[204]_reg/D``
    * - Functional hold, FF
-     - +1.4 ps
-     - ``lanes[2].u_lane/u_square_tree.staged[108]_reg`` to
-       ``u_sequencer.cube_word[76]_reg/SI``
+     - +6.3 ps
+     - ``u_regfile.dbg_word_q[0]_reg`` to
+       ``u_beam_buffer.u_scratch.u_macro/addr_in[0]``
    * - Output setup, SS
-     - +18.6 ps
+     - +11.9 ps
      - ``u_combiner.word_0[66]_reg`` to ``scan_out[5]``
    * - Output hold, FF
-     - +43.5 ps
+     - +46.4 ps
      - ``u_ingest.wt_ready_reg`` to ``wt_ready``
    * - Shift setup, SS
-     - +372 ps
+     - +376 ps
      - ``u_cdc_bridge.host_addr[0]_reg`` to ``u_regfile.dbg_part_q[1]_reg``
 
-The worst setup path ends at a memory, so its figure is an estimate (see below).
+The worst hold path ends at a memory, so its figure is an estimate (see below).
 Input hold is checked with a minimum delay of 0 from the mean clock arrival at the
 port registers, so your sources must not change before that edge. Hold at FF has
-1.4 ps of margin over the whole block.
+6.3 ps of margin over the whole block. That margin is about the few picoseconds by
+which hold inside a block can read worse in the top's flat timing (both netlists
+with their parasitics) than in the block timed alone, so judge hold of paths inside
+and across this block in flat timing at FF, and not from the fast timing model
+alone. Flat timing of the block inside a chip has not been run here.
 
 Estimates
 ~~~~~~~~~
@@ -503,8 +509,10 @@ total time for a run in one go. Every sign-off run empties its output folder fir
 so give each run its own ``--out`` folder. The last line of a run is its verdict, and
 only ``SIGNOFF PASS`` is signed off.
 
-signoff-9b ended ``SIGNOFF PASS`` on the layout of clean-9, and so did its release
-run signoff-9c with ``--release``. The specification's 30 ps clock skew and 40 s
+signoff-10, inside clean-10's ``make signoff``, ended ``SIGNOFF PASS`` with the lock
+and the record compared. signoff-9b ended ``SIGNOFF PASS`` on the layout of clean-9,
+and so did its release run signoff-9c with ``--release``; no release run was made on
+clean-10. The specification's 30 ps clock skew and 40 s
 bench run time, which sign-off does not judge, are still open, so release 1.0 is not
 signed off. A sign-off run needs
 about 27 GB of memory in its routing check, so run one at a time on a 47 GB machine.
@@ -565,4 +573,5 @@ The abstract and both timing models are also committed under ``views/``. Sign-of
 compares each committed copy with the one rebuilt in ``build/views`` (the
 ``[[rebuilt]]`` entries of ``signoff/shimmy_csi.toml``), so a rebuild that changes
 them fails that comparison. ``make views RECORD=1`` renews the committed copies, and
-without ``RECORD`` they are left alone. The committed copies are those of clean-9.
+without ``RECORD`` they are left alone. The committed timing models are those of
+clean-10; its abstract came out equal to clean-9's.

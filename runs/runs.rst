@@ -320,6 +320,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0
      - 14 hold buffers added by the ECO
      - 51,959 cells and macros
+   * - signoff-10 (clean-10, in ``make signoff`` of d659e81)
+     - SIGNOFF PASS, record compared and reproduced
+     - +6.1 slow
+     - 0.0
+     - +34.4 slow, +19.6 typical, +6.3 fast
+     - as clean-10
+     - 0 (router and rule deck)
+     - 142,810 placed
+     - 20,630 cells, 30,899 macros
 
 Run records
 -----------
@@ -363,3 +372,4 @@ beside them.
 * `clean-9 <clean-9.rst>`_: the clean rebuild to the hand-off views, routed with no violation
 * `signoff-9 <signoff-9.rst>`_: the sign-off runs of clean-9 (signoff-9a to signoff-9c)
 * `clean-10 <clean-10.rst>`_: the clean rebuild of commit 4ce207b, whose route left a hold miss at FF, and the hold ECO that mended it
+* `signoff-10 <signoff-10.rst>`_: the sign-off inside clean-10's ``make signoff``, which passed and reproduced the record
