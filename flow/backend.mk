@@ -197,11 +197,13 @@ own-checks: check-clocks check-vt scan-sim withdrawn-final reset-sim
 # Every result from the committed files, then the sign-off verdict
 # The own checks run to the end even when one fails, and any failure fails the target after sign-off has run.
 # Sign-off compares its figures with runs/signoff.csv; RECORD=1 renews that file instead (make signoff RECORD=1).
+# RELEASE=1 runs the sign-off with the release bars (--release: the release-only faults too, and nothing may be open).
 RECORD ?=
+RELEASE ?=
 signoff: $(FINAL_GDS) bumps views
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	echo "signoff: own checks and sign-off run, status $$status"; \
 	exit $$status
 
