@@ -10,6 +10,12 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start}] s"
 }
 
+# Database objects without repeats, in the order of their names: the handles are pointer strings, whose order
+# changes from run to run
+proc by_name {objects} {
+    return [lmap entry [lsort -unique -index 0 [lmap object $objects {list [$object getName] $object}]] {lindex $entry 1}]
+}
+
 # A route that stopped on DRT-1231 is taken up again in a new session from the database it saved, since a second
 # detailed_route in the stopped session began a full route (eco-7, and 17,630 violations at 60% of its first pass in
 # clean-10's first hold ECO).
@@ -34,7 +40,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
     lappend dirty $net
 }
 close $handle
-set dirty [lsort -unique $dirty]
+set dirty [by_name $dirty]
 
 # Collect the drivers that the swap round left over the slew limit
 set drivers {}
@@ -197,7 +203,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set dirty [lsort -unique $dirty]
+set dirty [by_name $dirty]
 foreach net $dirty {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -236,7 +242,7 @@ foreach box $changed_boxes {
         }
     }
 }
-set dirty [lsort -unique $dirty]
+set dirty [by_name $dirty]
 puts "eco: $sized drivers sized up, $inserted hold buffers, [llength $dirty] nets to route again,\
     $neighbours of them beside the changed cells ([elapsed])"
 }

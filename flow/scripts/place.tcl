@@ -345,7 +345,8 @@ foreach bterm [$block getBTerms] {
 set fenced 0
 foreach key [lsort [dict keys $bands]] {
     lassign $key edge index
-    set members [lsort -unique [dict get $bands $key]]
+    # Sort by instance name: the handles are pointer strings, whose order changes from run to run
+    set members [lmap entry [lsort -unique -index 0 [lmap inst [dict get $bands $key] {list [$inst getName] $inst}]] {lindex $entry 1}]
     set area 0.0
     foreach inst $members {
         set master [$inst getMaster]
