@@ -39,7 +39,7 @@ Running the flow
    * - ``make views``
      - Hand-off views in ``build/views/``, and with ``RECORD=1`` their committed copies in ``views/``
    * - ``make signoff``
-     - Everything above, the project's own checks and the sign-off run, judged against ``runs/signoff.csv`` (``RECORD=1`` renews it)
+     - Everything above, the project's own checks and the sign-off run, judged against ``runs/signoff.csv`` (``RECORD=1`` renews it, ``RELEASE=1`` adds the release bars)
    * - ``make ci-flow``
      - Synthesis through global placement with every check strict
    * - ``make check-floorplan``
@@ -55,6 +55,13 @@ Timestamps play no part, so touching a file rebuilds nothing. Logs are kept in
 
 ``RTL_FILES`` and ``LANES`` can be given on the command line (``make synth LANES=5``).
 By default the files are those listed in ``design.json``.
+
+At a fixed thread count the flow repeats exactly: two runs of the placement, tree,
+clock-balance and global-route stages at 12 threads from one power-grid database wrote
+byte-equal databases (runs/clean-11.rst). Scripts that order database objects sort them
+by name, never by their handles, which are pointer strings and change from run to run.
+The committed timing models can only pass sign-off's rebuilt check (1% or 0.5 ps) when
+the rebuild repeats the layout they were written from.
 
 Constraints
 -----------
@@ -351,7 +358,7 @@ placement).
 The fences are found after the synthesis buffers are removed, since those buffers put
 ``chest_ready``'s register more than four cells from its pin. They are made after
 global placement, because global placement with the fences diverged (overflow 0.25).
-Their cells are set at the fence edge, the legalizer moves them in, and the fence keeps
+Their cells are set at the fence edge in the order of their names, the legalizer moves them in, and the fence keeps
 them there through every later stage.
 
 place-9 is the placement of this flow, made at 8 threads:
