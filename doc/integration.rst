@@ -8,11 +8,14 @@ Channel estimates and weights enter on the west edge, the report leaves on the e
 edge, and the bus, clocks, resets and test ports are on the south edge. The ports
 and registers themselves are described in Shimmy-CSI interface.
 
-The block's latest layout is clean-10, signed off by signoff-10. clean-10 has the
-floorplan, pins, straps and clock tree stages of clean-9 and differs from it after
-routing (14 hold buffers of the ECO stage). Figures in this guide come from clean-9
-and its sign-off runs, signoff-9, unless clean-10 or signoff-10 is named. Renew them
-from the run that you integrate.
+The block's latest layout, and the one whose abstract and timing models are committed,
+is clean-12, a clean ``make signoff`` of commit 384d1bb. Its sign-off run, signoff-12,
+passed every check but the rebuilt check, which compared its models with the ones then
+committed from clean-10 (runs/signoff-12.rst); the last layout with ``SIGNOFF PASS`` is
+clean-10 (signoff-10). clean-12 has the outline, pins and straps of clean-9 and clean-10;
+its placement and everything after it differ from theirs. Figures in this guide come
+from clean-9 and its sign-off runs, signoff-9, unless clean-12 or signoff-12 is named.
+Renew them from the run that you integrate.
 
 Outline and layers
 ------------------
@@ -239,14 +242,15 @@ chain of three SLVT ``BUFx12f``, and the first of them is the only cell that the
 drives. Five clock gates stop the lanes, the combiner and the search unit when they
 are idle.
 
-One clock target is still open. The skew of ``clk`` is 98.7 ps at SS in clean-10
-(101.1 ps in clean-9) against the specification's 30 ps, between ``u_combiner.t_1[2]_reg`` and the store
-memory ``u_snapshot_store.g_sram[1]``. Sign-off measures the clock slew at the
-flops, which is 36.8 ps at most at TT in signoff-9b against the 60 ps limit. The
+One clock target is still open. The skew of ``clk`` is 93.8 ps at SS in clean-12
+(98.7 ps in clean-10, 101.1 ps in clean-9) against the specification's 30 ps, between
+``u_combiner.t_1[2]_reg`` and the store memory ``u_snapshot_store.g_sram[1]``. Sign-off
+measures the clock slew at the flops, which is 36.3 ps at most at TT in signoff-12
+against the 60 ps limit. The
 clock pin of the store memory ``g_sram[9]`` reads 124.3 ps in the project's own TT
 timing of clean-9, within the 227 ps ``default_max_transition`` of the memory's
-Liberty view. Setup and hold are met with this skew in signoff-10, at +6.1 ps setup
-at SS and +6.3 ps hold at FF (signoff-9b: +6.0 and +1.4 ps).
+Liberty view. Setup and hold are met with this skew in signoff-12, at +4.4 ps setup
+at SS and +6.0 ps hold at FF (signoff-10: +6.1 and +6.3 ps).
 
 Resets
 ------
@@ -425,38 +429,38 @@ The reset pins are timed as ordinary inputs of their own clocks. A
 ``set_max_delay`` on them would have to hold the outside delay as well, and half an
 ``hclk`` period is already longer than the 1 ns crossing limit.
 
-Sign-off counted 12 exceptions in the two modes in signoff-10, each with its reason.
+Sign-off counted 12 exceptions in the two modes in signoff-12, each with its reason.
 
-Signed-off timing
-~~~~~~~~~~~~~~~~~
+Timing of the handed-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Check (signoff-10)
+   * - Check (signoff-12, slack check passed)
      - Worst slack
      - Path
    * - Functional setup, SS
-     - +6.1 ps
-     - ``chest_data[204]`` to ``u_ingest.chest_pin_data[204]_reg/D``
+     - +4.4 ps
+     - ``u_sequencer.srch_in_energy[20]_reg`` to ``u_search.energy[886]_reg/D``
    * - Functional hold, FF
-     - +6.3 ps
-     - ``u_regfile.dbg_word_q[0]_reg`` to
-       ``u_beam_buffer.u_scratch.u_macro/addr_in[0]``
+     - +6.0 ps
+     - ``u_ingest.snap_wr_data[227]_reg`` to
+       ``u_snapshot_store.g_sram[13].u_sram.u_macro/wd_in[99]``
    * - Output setup, SS
-     - +11.9 ps
+     - +20.5 ps
      - ``u_combiner.word_0[66]_reg`` to ``scan_out[5]``
    * - Output hold, FF
-     - +46.4 ps
+     - +46.8 ps
      - ``u_ingest.wt_ready_reg`` to ``wt_ready``
    * - Shift setup, SS
-     - +376 ps
+     - +363 ps
      - ``u_cdc_bridge.host_addr[0]_reg`` to ``u_regfile.dbg_part_q[1]_reg``
 
 The worst hold path ends at a memory, so its figure is an estimate (see below).
 Input hold is checked with a minimum delay of 0 from the mean clock arrival at the
 port registers, so your sources must not change before that edge. Hold at FF has
-6.3 ps of margin over the whole block. That margin is about the few picoseconds by
+6.0 ps of margin over the whole block. That margin is about the few picoseconds by
 which hold inside a block can read worse in the top's flat timing (both netlists
 with their parasitics) than in the block timed alone, so judge hold of paths inside
 and across this block in flat timing at FF, and not from the fast timing model
@@ -487,6 +491,8 @@ You need the tools of the ASAP7 machine, with the platform read in place from
    * - ``make signoff THREADS=12``
      - Every stage from the committed files, the feed points, the views, the
        project's own checks and ``signoff run signoff/shimmy_csi.toml``
+   * - ``make signoff THREADS=12 RELEASE=1``
+     - The same, with the sign-off run under the release bars (``--release``)
    * - ``make signoff THREADS=12 RECORD=1``
      - The same, with the run's figures written to ``runs/signoff.csv`` and the
        committed views renewed
@@ -502,19 +508,20 @@ You need the tools of the ASAP7 machine, with the platform read in place from
      - One check or group while you work, which is no sign-off
 
 A stage is rebuilt only when its inputs change, so ``make signoff`` on a built tree
-runs only what is out of date. In clean-9 detailed routing took 97 minutes on
-12 threads with a peak of 41.3 GB of memory. clean-9 was started again once after
-its global route stopped, keeping the stages before global route, so it gives no
-total time for a run in one go. Every sign-off run empties its output folder first,
+runs only what is out of date. At a fixed thread count the flow repeats its layout
+exactly, which the rebuilt check of the committed models needs. clean-12 took
+4 h 08 min for the whole ``make signoff`` at 12 threads, with 55 minutes of detailed
+routing at a peak of 40.8 GB and an ECO route at a peak of 46.5 GB, so run nothing
+beside it on a 47 GB machine. Every sign-off run empties its output folder first,
 so give each run its own ``--out`` folder. The last line of a run is its verdict, and
 only ``SIGNOFF PASS`` is signed off.
 
-signoff-10, inside clean-10's ``make signoff``, ended ``SIGNOFF PASS`` with the lock
-and the record compared. signoff-9b ended ``SIGNOFF PASS`` on the layout of clean-9,
-and so did its release run signoff-9c with ``--release``; no release run was made on
-clean-10. The specification's 30 ps clock skew and 40 s
-bench run time, which sign-off does not judge, are still open, so release 1.0 is not
-signed off. A sign-off run needs
+signoff-12, inside clean-12's ``make signoff`` with the release bars, ended ``SIGNOFF
+FAIL`` on the rebuilt check alone, with the lock and the record compared and passed.
+signoff-10, inside clean-10's ``make signoff``, ended ``SIGNOFF PASS``, and signoff-9c
+passed the release bars on clean-9. The specification's 30 ps clock skew and 40 s
+bench run time, which sign-off does not judge, are still open, and no clean rebuild has
+yet passed, so release 1.0 is not signed off. A sign-off run needs
 about 27 GB of memory in its routing check, so run one at a time on a 47 GB machine.
 signoff-9a, run beside signoff-9b, lost a routing tile to the kernel's out-of-memory
 killer.
@@ -574,4 +581,6 @@ compares each committed copy with the one rebuilt in ``build/views`` (the
 ``[[rebuilt]]`` entries of ``signoff/shimmy_csi.toml``), so a rebuild that changes
 them fails that comparison. ``make views RECORD=1`` renews the committed copies, and
 without ``RECORD`` they are left alone. The committed timing models are those of
-clean-10; its abstract came out equal to clean-9's.
+clean-12, written again by ``make views RECORD=1`` byte-equal to the ones its ``make
+signoff`` built; its abstract came out equal to clean-9's and clean-10's. A rebuild
+repeats them only when it repeats the layout (runs/clean-11.rst).

@@ -37,9 +37,10 @@ highest of any run so far. The finish stage's extraction read::
     slow  setup wns      4.4 ps  tns        0.0 ps  hold wns     28.4 ps  tns        0.0 ps
     fast  setup wns    160.3 ps  tns        0.0 ps  hold wns      6.0 ps  tns        0.0 ps
 
-The first final database was written at 20:06, 2 h 45 min after the start, ECO stage
+The final database was written at 20:00, 2 h 38 min after the start, ECO stage
 included (clean-10: 2 h 10 min to a final database without its hold ECO, plus 50 min
-for the ECO with hold buffers).
+for the ECO with hold buffers). Views and own checks followed until 20:16, and the
+sign-off run until 21:30: 4 h 08 min for the whole ``make signoff``.
 
 Own checks
 ----------

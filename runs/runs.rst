@@ -329,6 +329,33 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 (router and rule deck)
      - 142,810 placed
      - 20,630 cells, 30,899 macros
+   * - clean-11 (commit 5588a15, 12 threads, stopped in global routing)
+     - global route, stopped: its placement differed from clean-10's
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 111,223 synthesized (same netlist as clean-10)
+     - not reached
+   * - clean-12 (commit 384d1bb, 12 threads, one uninterrupted ``make signoff``)
+     - hand-off views, own checks and sign-off
+     - +4.4 slow after the ECO (own extraction), -88.8 before
+     - 0.0
+     - +28.4 slow, +6.0 fast (own extraction); +0.9 fast before the hold buffers
+     - 0 gcells
+     - 0
+     - 6 hold buffers added by the ECO
+     - 51,957 cells and macros
+   * - signoff-12 (clean-12, in its ``make signoff``, release bars)
+     - SIGNOFF FAIL on the rebuilt check alone; record compared and reproduced
+     - +4.4 slow
+     - 0.0
+     - +28.4 slow, +19.8 typical, +6.0 fast
+     - as clean-12
+     - 0 (router and rule deck)
+     - 142,743 placed
+     - 20,627 cells, 30,899 macros
 
 Run records
 -----------
@@ -373,3 +400,6 @@ beside them.
 * `signoff-9 <signoff-9.rst>`_: the sign-off runs of clean-9 (signoff-9a to signoff-9c)
 * `clean-10 <clean-10.rst>`_: the clean rebuild of commit 4ce207b, whose route left a hold miss at FF, and the hold ECO that mended it
 * `signoff-10 <signoff-10.rst>`_: the sign-off inside clean-10's ``make signoff``, which passed and reproduced the record
+* `clean-11 <clean-11.rst>`_: a clean rebuild stopped in global routing, whose placement did not repeat, and the fix
+* `clean-12 <clean-12.rst>`_: one uninterrupted ``make signoff`` of the repeating flow
+* `signoff-12 <signoff-12.rst>`_: the sign-off inside clean-12's ``make signoff``, failed only on the models committed from clean-10
