@@ -11,8 +11,9 @@ and registers themselves are described in Shimmy-CSI interface.
 The block's latest layout, and the one whose abstract and timing models are committed,
 is clean-12, a clean ``make signoff`` of commit 384d1bb. Its sign-off run, signoff-12,
 passed every check but the rebuilt check, which compared its models with the ones then
-committed from clean-10 (runs/signoff-12.rst); the last layout with ``SIGNOFF PASS`` is
-clean-10 (signoff-10). clean-12 has the outline, pins and straps of clean-9 and clean-10;
+committed from clean-10 (runs/signoff-12.rst). With the models renewed from clean-12,
+its release run signoff-12r on the same build ended ``SIGNOFF PASS``; no clean rebuild
+has yet reproduced them. clean-12 has the outline, pins and straps of clean-9 and clean-10;
 its placement and everything after it differ from theirs. Figures in this guide come
 from clean-9 and its sign-off runs, signoff-9, unless clean-12 or signoff-12 is named.
 Renew them from the run that you integrate.
@@ -518,8 +519,9 @@ only ``SIGNOFF PASS`` is signed off.
 
 signoff-12, inside clean-12's ``make signoff`` with the release bars, ended ``SIGNOFF
 FAIL`` on the rebuilt check alone, with the lock and the record compared and passed.
-signoff-10, inside clean-10's ``make signoff``, ended ``SIGNOFF PASS``, and signoff-9c
-passed the release bars on clean-9. The specification's 30 ps clock skew and 40 s
+signoff-12r, the release run on clean-12's build after its models were committed,
+ended ``SIGNOFF PASS``. signoff-10, inside clean-10's ``make signoff``, ended ``SIGNOFF
+PASS``, and signoff-9c passed the release bars on clean-9. The specification's 30 ps clock skew and 40 s
 bench run time, which sign-off does not judge, are still open, and no clean rebuild has
 yet passed, so release 1.0 is not signed off. A sign-off run needs
 about 27 GB of memory in its routing check, so run one at a time on a 47 GB machine.

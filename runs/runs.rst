@@ -356,6 +356,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 (router and rule deck)
      - 142,743 placed
      - 20,627 cells, 30,899 macros
+   * - signoff-12r (clean-12's build, ``--release`` on 6eb4f43)
+     - SIGNOFF PASS with the release bars, rebuilt against the models from clean-12
+     - +4.4 slow
+     - 0.0
+     - +28.4 slow, +19.8 typical, +6.0 fast
+     - as clean-12
+     - 0 (router and rule deck)
+     - 142,743 placed
+     - 20,627 cells, 30,899 macros
 
 Run records
 -----------
@@ -402,4 +411,4 @@ beside them.
 * `signoff-10 <signoff-10.rst>`_: the sign-off inside clean-10's ``make signoff``, which passed and reproduced the record
 * `clean-11 <clean-11.rst>`_: a clean rebuild stopped in global routing, whose placement did not repeat, and the fix
 * `clean-12 <clean-12.rst>`_: one uninterrupted ``make signoff`` of the repeating flow
-* `signoff-12 <signoff-12.rst>`_: the sign-off inside clean-12's ``make signoff``, failed only on the models committed from clean-10
+* `signoff-12 <signoff-12.rst>`_: the sign-off inside clean-12's ``make signoff``, failed only on the models committed from clean-10, and signoff-12r, its release run after the models were renewed

@@ -26,8 +26,26 @@ The committed models were written from clean-10, whose placement did not repeat
 The abstract, which depends only on the outline and the pins, is equal. After the run,
 ``make views RECORD=1`` in clean-12's build wrote the models again, byte-equal to the
 ones that ``make signoff`` had built, and they were committed as the project's models;
-a clean rebuild of a flow that repeats should now reproduce them. No further sign-off
-run was made in this session.
+a clean rebuild of a flow that repeats should now reproduce them.
+
+signoff-12r
+-----------
+
+``signoff run signoff/shimmy_csi.toml -j 12 --release --out build/signoff-12r`` then ran
+on clean-12's build, unchanged, in the same checkout moved to commit 6eb4f43 (the
+models committed from clean-12, and documents), from 21:52 to 23:09, alone on the
+machine. It ended::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  routing      5 of 5 items passed, 4306 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS shimmy_csi: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the same slack, power and wire figures as signoff-12, and the six bench runs at
+42.2 s. This is the release verdict on clean-12's layout; it is not a clean rebuild,
+since the models it compared were written from the same build. ``--record`` cannot be
+combined with ``--release``, so runs/signoff.csv still holds signoff-9b's figures,
+which signoff-12 and signoff-12r reproduced within 2%.
 
 .. list-table::
    :header-rows: 1
