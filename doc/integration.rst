@@ -8,14 +8,15 @@ Channel estimates and weights enter on the west edge, the report leaves on the e
 edge, and the bus, clocks, resets and test ports are on the south edge. The ports
 and registers themselves are described in Shimmy-CSI interface.
 
-The block's latest layout, and the one whose abstract and timing models are committed,
-is clean-12, a clean ``make signoff`` of commit 384d1bb. Its sign-off run, signoff-12,
-passed every check but the rebuilt check, which compared its models with the ones then
-committed from clean-10 (runs/signoff-12.rst). With the models renewed from clean-12,
-its release run signoff-12r on the same build ended ``SIGNOFF PASS``; no clean rebuild
-has yet reproduced them. clean-12 has the outline, pins and straps of clean-9 and clean-10;
-its placement and everything after it differ from theirs. Figures in this guide come
-from clean-9 and its sign-off runs, signoff-9, unless clean-12 or signoff-12 is named.
+The block's release 1.0 layout, and the one whose abstract and timing models are
+committed, is clean-13, a clean ``make signoff`` of commit a007272, whose sign-off run
+with the release bars, signoff-13, ended ``SIGNOFF PASS`` (runs/clean-13.rst,
+runs/signoff-13.rst). clean-13 wrote the same files as clean-12, a clean ``make
+signoff`` of commit 384d1bb, at every stage, so every figure of clean-12 and
+signoff-12 below is also clean-13's and signoff-13's. clean-12 has the outline, pins
+and straps of clean-9 and clean-10; its placement and everything after it differ from
+theirs. Figures in this guide come from clean-9 and its sign-off runs, signoff-9,
+unless clean-12, clean-13 or their sign-off runs are named.
 Renew them from the run that you integrate.
 
 Outline and layers
@@ -510,20 +511,20 @@ You need the tools of the ASAP7 machine, with the platform read in place from
 
 A stage is rebuilt only when its inputs change, so ``make signoff`` on a built tree
 runs only what is out of date. At a fixed thread count the flow repeats its layout
-exactly, which the rebuilt check of the committed models needs. clean-12 took
-4 h 08 min for the whole ``make signoff`` at 12 threads, with 55 minutes of detailed
-routing at a peak of 40.8 GB and an ECO route at a peak of 46.5 GB, so run nothing
-beside it on a 47 GB machine. Every sign-off run empties its output folder first,
-so give each run its own ``--out`` folder. The last line of a run is its verdict, and
-only ``SIGNOFF PASS`` is signed off.
+exactly, which the rebuilt check of the committed models needs; the count was seen to
+repeat at 12, the default. clean-13 took 5 h 04 min for the whole ``make signoff`` at
+12 threads, with 78 minutes of detailed routing at a peak of 40.8 GB and an ECO route
+at a peak of 47.5 GB, so run nothing beside it on a 48 GB machine. Every sign-off run
+empties its output folder first, so give each run its own ``--out`` folder. The last
+line of a run is its verdict, and only ``SIGNOFF PASS`` is signed off.
 
-signoff-12, inside clean-12's ``make signoff`` with the release bars, ended ``SIGNOFF
-FAIL`` on the rebuilt check alone, with the lock and the record compared and passed.
-signoff-12r, the release run on clean-12's build after its models were committed,
-ended ``SIGNOFF PASS``. signoff-10, inside clean-10's ``make signoff``, ended ``SIGNOFF
-PASS``, and signoff-9c passed the release bars on clean-9. The specification's 30 ps clock skew and 40 s
-bench run time, which sign-off does not judge, are still open, and no clean rebuild has
-yet passed, so release 1.0 is not signed off. A sign-off run needs
+signoff-13, inside clean-13's ``make signoff`` with the release bars, ended ``SIGNOFF
+PASS`` with the lock, the rebuilt views and the record compared and passed: release
+1.0, at commit a007272. signoff-12 before it ended ``SIGNOFF FAIL`` on the rebuilt
+check alone, against models committed from clean-10. The specification's 30 ps clock
+skew and 40 s bench run time, which sign-off does not judge, are still open (93.8 ps
+and 48.6 s in signoff-13), and the project's clock check makes ``make signoff`` end with
+a failing status after the ``SIGNOFF PASS`` line. A sign-off run needs
 about 27 GB of memory in its routing check, so run one at a time on a 47 GB machine.
 signoff-9a, run beside signoff-9b, lost a routing tile to the kernel's out-of-memory
 killer.
@@ -584,5 +585,6 @@ compares each committed copy with the one rebuilt in ``build/views`` (the
 them fails that comparison. ``make views RECORD=1`` renews the committed copies, and
 without ``RECORD`` they are left alone. The committed timing models are those of
 clean-12, written again by ``make views RECORD=1`` byte-equal to the ones its ``make
-signoff`` built; its abstract came out equal to clean-9's and clean-10's. A rebuild
+signoff`` built; its abstract came out equal to clean-9's and clean-10's. clean-13, a
+clean rebuild, wrote all three byte-equal again. A rebuild
 repeats them only when it repeats the layout (runs/clean-11.rst).

@@ -6,7 +6,10 @@ LANES       ?= 3
 MACRO       := fakeram_256x128
 WITHDRAWN   := fakeram7_256x256
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
-THREADS     ?= 8
+# The thread count is pinned: the layout was seen to repeat byte for byte at 12 threads, and
+# the committed views were written at 12. Another count was not tried; it may give a different
+# layout, whose models would then fail the rebuilt check.
+THREADS     ?= 12
 
 # Libraries
 LIB_DIR     := $(PLATFORM)/lib/NLDM

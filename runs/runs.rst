@@ -365,6 +365,24 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 (router and rule deck)
      - 142,743 placed
      - 20,627 cells, 30,899 macros
+   * - clean-13 (commit a007272, 12 threads, one uninterrupted ``make signoff``)
+     - hand-off views, own checks and sign-off; every stage's DEF equal to clean-12's
+     - +4.4 slow after the ECO (own extraction), -88.8 before
+     - 0.0
+     - +28.4 slow, +6.0 fast (own extraction); +0.9 fast before the hold buffers
+     - 0 gcells
+     - 0
+     - 6 hold buffers added by the ECO
+     - 51,957 cells and macros
+   * - signoff-13 (clean-13, in its ``make signoff``, release bars)
+     - SIGNOFF PASS with the release bars: lock, rebuilt and record compared and passed
+     - +4.4 slow
+     - 0.0
+     - +28.4 slow, +19.8 typical, +6.0 fast
+     - as clean-13
+     - 0 (router and rule deck)
+     - 142,743 placed
+     - 20,627 cells, 30,899 macros
 
 Run records
 -----------
@@ -412,3 +430,5 @@ beside them.
 * `clean-11 <clean-11.rst>`_: a clean rebuild stopped in global routing, whose placement did not repeat, and the fix
 * `clean-12 <clean-12.rst>`_: one uninterrupted ``make signoff`` of the repeating flow
 * `signoff-12 <signoff-12.rst>`_: the sign-off inside clean-12's ``make signoff``, failed only on the models committed from clean-10, and signoff-12r, its release run after the models were renewed
+* `clean-13 <clean-13.rst>`_: the clean rebuild of commit a007272, equal to clean-12 stage by stage
+* `signoff-13 <signoff-13.rst>`_: the sign-off inside clean-13's ``make signoff``, which passed the release bars
