@@ -96,4 +96,7 @@ check alone.
 
 Afterwards, in the same checkout, ``make synth``, ``make place``, ``make cts``, ``make
 groute``, ``make route``, ``make eco`` and ``make finish`` each found their stage up to
-date and ran nothing, as the README says they should.
+date and ran nothing, as the README says they should, and ``make views RECORD=1`` wrote
+the views again in 318 s and left the committed ``views/`` files unchanged (``git
+status`` clean). ``make signoff RECORD=1`` and a separate ``signoff run --release`` were
+not run on this build.
