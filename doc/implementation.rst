@@ -61,7 +61,9 @@ clock-balance and global-route stages at 12 threads from one power-grid database
 byte-equal databases (runs/clean-11.rst), and the clean rebuilds clean-12 and clean-13
 wrote byte-equal files at every stage, detailed routing, the ECO stage and the
 hand-off views included (runs/clean-13.rst). Other thread counts were not tried; the
-make files default to 12. Scripts that order database objects sort them
+make files default to 12. The stages' input stamps do not hold the thread count, so a
+build folder made at another count is taken as up to date at 12: start such a rebuild
+from an empty build folder. Scripts that order database objects sort them
 by name, never by their handles, which are pointer strings and change from run to run.
 The committed timing models can only pass sign-off's rebuilt check (1% or 0.5 ps) when
 the rebuild repeats the layout they were written from.
