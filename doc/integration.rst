@@ -13,11 +13,12 @@ committed, is clean-13, a clean ``make signoff`` of commit a007272, whose sign-o
 with the release bars, signoff-13, ended ``SIGNOFF PASS`` (runs/clean-13.rst,
 runs/signoff-13.rst). clean-13 wrote the same files as clean-12, a clean ``make
 signoff`` of commit 384d1bb, at every stage, so every figure of clean-12 and
-signoff-12 below is also clean-13's and signoff-13's. clean-12 has the outline, pins
-and straps of clean-9 and clean-10; its placement and everything after it differ from
-theirs. Figures in this guide come from clean-9 and its sign-off runs, signoff-9,
-unless clean-12, clean-13 or their sign-off runs are named.
-Renew them from the run that you integrate.
+signoff-12 below is also clean-13's and signoff-13's. Figures in this guide come from
+clean-13 and signoff-13 unless another run is named. The outline, pins, memory
+positions, straps and abstract of clean-13 are those of clean-9 and clean-10 (the
+same pin and memory records in the final DEF, the same abstract); its placement,
+clock tree and everything after them differ from theirs. Renew the figures from the
+run that you integrate.
 
 Outline and layers
 ------------------
@@ -45,11 +46,11 @@ Outline and layers
 The outline is fixed in the flow, so a rebuild keeps it. The north edge carries no
 pin. The memories stand in four columns in the west half of the core and in two
 columns along the east edge, which run from y = 114.48 um to the top of the core in
-clean-9. The flow places no memory rotated.
+clean-13. The flow places no memory rotated.
 
 The LEF abstract is written with its occupied layers bloated, so it blocks every
 layer that the block uses, M9 included. Plan no chip wiring over the block. In the
-abstract of clean-9 the obstructions cover the full width and run from y = 0 to
+abstract of clean-13 the obstructions cover the full width and run from y = 0 to
 367.223 um, and the 2.1 um strip along the north edge holds no shape of the block.
 
 Pins
@@ -59,7 +60,7 @@ Every signal pin is a 0.024 x 0.084 um shape, lying across the edge, at least tw
 tracks from its neighbour. The edge and layer of each group are fixed by the flow.
 The position along the edge is chosen by the pin placer against the placement, so it
 can move when the block is rebuilt. Take positions from the abstract of the run that
-you integrate. The spans below are pin centres in the final DEF of clean-9, measured
+you integrate. The spans below are pin centres in the final DEF of clean-13, measured
 from the south-west corner along the edge.
 
 .. list-table::
@@ -69,7 +70,7 @@ from the south-west corner along the edge.
      - Ports
      - Pins
      - Edge and layer
-     - Span along the edge in clean-9 (um)
+     - Span along the edge in clean-13 (um)
    * - Channel estimates
      - ``chest_valid``, ``chest_ready``, ``chest_data[255:0]``, ``chest_tag[11:0]``
      - 270
@@ -110,7 +111,7 @@ from the south-west corner along the edge.
 
 The block has 577 signal pins, 401 on the west edge, 67 on the east edge and 109 on
 the south edge. The report pins are placed below the memory column that lines the
-east edge, whose lowest memory starts at y = 114.48 um in clean-9, so the whole
+east edge, whose lowest memory starts at y = 114.48 um in clean-13, so the whole
 group lies between 106.1 and 112.5 um.
 
 The 16 unread inputs are ``haddr[1:0]``, ``htrans[0]`` and ``hwdata`` bits 11, 14,
@@ -125,7 +126,7 @@ Supply pins
 ~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are the vertical M9 straps of the block's mesh. In the final DEF
-of clean-9 each strap is 1.6 um wide and runs from y = 2.151 to y = 367.209 um. The
+of clean-13 each strap is 1.6 um wide and runs from y = 2.151 to y = 367.209 um. The
 two nets alternate, each at a pitch of 10.8 um.
 
 .. list-table::
@@ -148,7 +149,8 @@ Sign-off feeds the straps at points under 16 um bumps, 50 um apart on each rail.
 bumps stand on a lattice of 25 um centred on the die, ``VDD`` on the even columns of
 the even rows and ``VSS`` on the odd columns of the odd rows. Each bump is moved
 across onto the nearest strap of its net, and the strap points under its pad become
-feed points. The bump step of ``make signoff`` gives these figures for clean-9.
+feed points. The bump step of ``make signoff`` gives these figures for clean-13, as
+for clean-9.
 
 .. list-table::
    :header-rows: 1
@@ -182,22 +184,22 @@ the static drop of the block alone, with ideal supplies at the feed points.
    :header-rows: 1
 
    * - Rail
-     - Drop (signoff-9b)
+     - Drop (signoff-13)
      - Share of the 3% budget
      - Worst point
    * - ``VDD``
-     - 1.95% (13.7 mV)
-     - 65%
-     - ``lanes[0].u_lane/_28244_`` at (99.2, 138.5) um
+     - 1.77% (12.4 mV)
+     - 59%
+     - ``clkbuf_4_11__f_lanes[0].lane_clk`` at (118.5, 157.4) um
    * - ``VSS``
-     - 1.99% (13.9 mV)
-     - 66%
-     - ``lanes[0].u_lane/wire12591`` at (98.8, 138.8) um
+     - 1.81% (12.7 mV)
+     - 60%
+     - ``lanes[0].u_lane/load_slew11656`` at (98.7, 135.0) um
 
-If the chip keeps the same 3% from its bumps to the block's cells, about 7.3 mV on
-``VDD`` and 7.1 mV on ``VSS`` are left for the bumps and the package. The block draws
-197.7 mW at TT on the workload (signoff-9b), 128.4 mW of it in the memories, which is
-about 280 mA at 0.7 V.
+If the chip keeps the same 3% from its bumps to the block's cells, about 8.6 mV on
+``VDD`` and 8.3 mV on ``VSS`` are left for the bumps and the package. The block draws
+197.7 mW at TT on the workload (signoff-13, as in signoff-9b), 128.4 mW of it in the
+memories, which is about 280 mA at 0.7 V.
 
 Clocks
 ------
@@ -215,44 +217,45 @@ Clocks
      - south edge, x = 39.1 um, M5
      - 1,000 ps
      - 10,000 ps
-     - 447.6 / 345.7 / 288.5
-     - 101.1 over 12,279 pins
+     - 449.5 / 347.7 / 290.6
+     - 93.8 over 12,279 pins
    * - ``hclk``
      - south edge, x = 216.3 um, M5
      - 4,000 ps, asynchronous to ``clk``
      - 10,000 ps
-     - 70.1 / 52.1 / 41.7
-     - 5.3 over 88 pins
+     - 70.2 / 52.2 / 41.8
+     - 5.5 over 88 pins
 
 Insertion is the mean clock arrival at the flops and skew the spread over every
 clock pin, memories included, as the project's clock check
 (``flow/checks/clock_report.tcl``) takes them on the final database and parasitics of
-clean-9. At SS the memory clock pins of ``clk`` arrive at 439.9 to 513.7 ps.
+clean-13. At SS the memory clock pins of ``clk`` arrive at 439.1 to 509.4 ps.
 
 Each input and output budget is taken from the mean clock arrival at the block's own
-port registers, which sign-off measured at 447.6 ps at SS in signoff-9b. It puts the
-485 port registers of ``clk`` within 22.3 ps of that mean, which meets the
-specification's 30 ps, and the 69 of ``hclk`` within 2.8 ps of their mean of
-70.1 ps. The project's clock check, which counts 478 and 36 port registers, gives
+port registers, which sign-off measured at 449.5 ps at SS in signoff-13. It puts the
+485 port registers of ``clk`` within 23.8 ps of that mean, which meets the
+specification's 30 ps, and the 69 of ``hclk`` within 3.0 ps of their mean of
+70.2 ps. The project's clock check, which counts 478 and 36 port registers, gives
 the same spreads. Treat the ``clk`` pin as a sink with that
 insertion delay when you balance the chip tree, so that the registers outside see
 their clock at the same time as the block's port registers.
 
-The clock trees of clean-9 are built from 207 LVT ``BUFx12`` and 798 LVT ``BUFx8``,
+The clock trees of clean-13 are built from 207 LVT ``BUFx12`` and 798 LVT ``BUFx8``,
 with ``BUFx12`` roots. Between the ``clk`` pin and its roots, timing repair placed a
 chain of three SLVT ``BUFx12f``, and the first of them is the only cell that the pin
 drives. Five clock gates stop the lanes, the combiner and the search unit when they
 are idle.
 
-One clock target is still open. The skew of ``clk`` is 93.8 ps at SS in clean-12
-(98.7 ps in clean-10, 101.1 ps in clean-9) against the specification's 30 ps, between
-``u_combiner.t_1[2]_reg`` and the store memory ``u_snapshot_store.g_sram[1]``. Sign-off
-measures the clock slew at the flops, which is 36.3 ps at most at TT in signoff-12
-against the 60 ps limit. The
-clock pin of the store memory ``g_sram[9]`` reads 124.3 ps in the project's own TT
-timing of clean-9, within the 227 ps ``default_max_transition`` of the memory's
-Liberty view. Setup and hold are met with this skew in signoff-12, at +4.4 ps setup
-at SS and +6.0 ps hold at FF (signoff-10: +6.1 and +6.3 ps).
+One clock target is still open. The skew of ``clk`` is 93.8 ps at SS in clean-13
+and clean-12 (98.7 ps in clean-10, 101.1 ps in clean-9) against the specification's
+30 ps, between ``u_combiner.t_1[2]_reg`` and the store memory
+``u_snapshot_store.g_sram[1]``. Sign-off measures the clock slew at the flops, which
+is 36.3 ps at most at TT in signoff-13 against the 60 ps limit. The clock pin of the
+store memory ``g_sram[9]`` reads 137.3 ps in a timing session at TT on the final
+database and extraction of clean-13 (runs/clean-13.rst), within the 227 ps
+``default_max_transition`` of the memory's Liberty view; every other memory clock pin
+reads 60 ps or less. Setup and hold are met with this skew in signoff-13, at +4.4 ps
+setup at SS and +6.0 ps hold at FF (signoff-10: +6.1 and +6.3 ps).
 
 Resets
 ------
@@ -317,8 +320,8 @@ Scan test
 ---------
 
 Every flop outside the synchronizers is an ``SDFH`` scan flop, 12,331 in all in
-clean-9, with the 14 synchronizer flops (``DFFHQNx1``) left out of the chains. Of the
-scan flops, 11,939 are ``SDFHx1`` and 392 were sized up to ``SDFHx2``, ``SDFHx3`` or
+clean-13, with the 14 synchronizer flops (``DFFHQNx1``) left out of the chains. Of the
+scan flops, 11,937 are ``SDFHx1`` and 394 were sized up to ``SDFHx2``, ``SDFHx3`` or
 ``SDFHx4`` by repair. The chains are stitched by location in the layout, so the RTL
 ties ``scan_out`` low and only the final netlist carries the chains.
 
@@ -340,7 +343,7 @@ ties ``scan_out`` low and only the final netlist carries the chains.
 
    * - Chains
      - Clock
-     - Flops a chain (clean-9)
+     - Flops a chain (clean-13)
      - Inversion from ``scan_in`` to ``scan_out``
    * - 0 to 5
      - ``clk``
@@ -366,7 +369,7 @@ A capture cycle (``test_mode`` high, ``scan_en`` low) has no constraint set of i
 own, so its timing is not signed off.
 
 The project's scan simulation shifted 2,007 cycles through all eight chains of the
-final netlist of clean-9 and passed in the make of signoff-9a.
+final netlist of clean-13 and passed in clean-13's ``make signoff``.
 
 Timing constraints
 ------------------
@@ -431,7 +434,7 @@ The reset pins are timed as ordinary inputs of their own clocks. A
 ``set_max_delay`` on them would have to hold the outside delay as well, and half an
 ``hclk`` period is already longer than the 1 ns crossing limit.
 
-Sign-off counted 12 exceptions in the two modes in signoff-12, each with its reason.
+Sign-off counted 12 exceptions in the two modes in signoff-13, each with its reason.
 
 Timing of the handed-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,7 +442,7 @@ Timing of the handed-off layout
 .. list-table::
    :header-rows: 1
 
-   * - Check (signoff-12, slack check passed)
+   * - Check (signoff-13, slack check passed)
      - Worst slack
      - Path
    * - Functional setup, SS
@@ -575,7 +578,7 @@ corner as well. The model is timed from the functional constraints without their
 add about 25 ps to every arc. The timer sets the constraints' derates aside while it
 writes a model, so the memories' typical-only view is derated as in the constraints
 (0.90 early and 1.10 late) in two Liberty copies, read for early and late delays. In
-clean-9 both sessions report the memory's clock-to-output arc at 196.2 ps early and
+clean-13 both sessions report the memory's clock-to-output arc at 196.2 ps early and
 239.8 ps late. The 5% derate on cells and nets is left out of the models, so apply
 your own derates to their arcs.
 

@@ -100,3 +100,28 @@ date and ran nothing, as the README says they should, and ``make views RECORD=1`
 the views again in 318 s and left the committed ``views/`` files unchanged (``git
 status`` clean). ``make signoff RECORD=1`` and a separate ``signoff run --release`` were
 not run on this build.
+
+Figures read from the build afterwards
+--------------------------------------
+
+On 2026-12-26, for the integration guide and the README, these were read from
+clean-13's build folder without running any stage again:
+
+* the tree stage's DEF holds 12,970 hold buffers (instances named ``hold*``; clean-9:
+  13,039), and global routing's DEF 14,074;
+* the global-route log ends ``route: 0 slew and 0 capacitance violations after
+  repair``;
+* the final netlist has 207 ``BUFx12`` and 798 ``BUFx8`` clock buffers (LVT), the
+  ``clk`` pin drives a chain of three SLVT ``BUFx12f`` before the roots, and 12,331
+  ``SDFH`` scan flops, 11,937 of them ``SDFHx1``;
+* the power check's instance table of signoff-13 gives 62.4 mW for the 22 memories'
+  own cells, which with the specification's 3 mW for each memory makes 128.4 of the
+  197.7 mW;
+* a timing session in OpenROAD (final database, TT cell libraries and the memory's
+  view, the final SPEF, the functional SDC, 2 threads) read the clock-pin slew of each
+  memory: ``u_snapshot_store.g_sram[9]`` 137.3 ps, ``g_sram[1]`` 59.6 ps,
+  ``u_coef_cube.g_sram[1]`` 56.8 ps and the other 19 at 53.4 ps or less. The memory's
+  view allows 227 ps; sign-off's 60 ps clock-pin limit applies to the flops.
+
+The pin, strap and memory records of the final DEF equal clean-10's (MD5 of the
+``PINS`` section and of the memory lines compared).
