@@ -383,6 +383,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 (router and rule deck)
      - 142,743 placed
      - 20,627 cells, 30,899 macros
+   * - signoff-13rec (clean-13, ``--record``, on commit e668360)
+     - SIGNOFF PASS, 29 checks; runs/signoff.csv written from clean-13
+     - +4.4 slow
+     - 0.0
+     - +28.4 slow, +19.8 typical, +6.0 fast
+     - as clean-13
+     - 0 (router and rule deck)
+     - 142,743 placed
+     - 20,627 cells, 30,899 macros
 
 Run records
 -----------
@@ -431,4 +440,4 @@ beside them.
 * `clean-12 <clean-12.rst>`_: one uninterrupted ``make signoff`` of the repeating flow
 * `signoff-12 <signoff-12.rst>`_: the sign-off inside clean-12's ``make signoff``, failed only on the models committed from clean-10, and signoff-12r, its release run after the models were renewed
 * `clean-13 <clean-13.rst>`_: the clean rebuild of commit a007272, equal to clean-12 stage by stage
-* `signoff-13 <signoff-13.rst>`_: the sign-off inside clean-13's ``make signoff``, which passed the release bars
+* `signoff-13 <signoff-13.rst>`_: the sign-off inside clean-13's ``make signoff``, which passed the release bars, and signoff-13rec, the record run on its build

@@ -88,6 +88,53 @@ longer for the same work), and the bench time follows it: 48.6 s against 41.1 s 
 signoff-12. The 40 s target stays open in signoff/pending. The routing check took
 5,268 s (signoff-12: 4,213 s) and the whole run 88 minutes (signoff-12: 74).
 
-``--record`` cannot be combined with ``--release``, and no separate ``--record`` run was
-made on clean-13's build, so runs/signoff.csv still holds signoff-9b's figures, which
-signoff-13 reproduced within 2%.
+``--record`` cannot be combined with ``--release``, so signoff-13 left runs/signoff.csv
+with signoff-9b's figures, which it reproduced within 2%. signoff-13rec, below, wrote
+clean-13's.
+
+signoff-13rec: the record run on clean-13's build
+-------------------------------------------------
+
+signoff-13rec is ``signoff run signoff/shimmy_csi.toml -j 12 --record --out
+build/signoff-13rec`` on clean-13's build folder, unchanged since clean-13, in the same
+checkout moved forward to commit e668360 (the commits after a007272 changed documents
+and the default of ``THREADS``, which the stage stamps leave out; no stage was run
+again). It ran from 05:15 to 06:45 on 2026-12-26, alone on the machine apart from a
+two-thread timing session of under a minute early on. It ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  bench        10 of 10 items passed, 147 s
+    PASS  routing      5 of 5 items passed, 5390 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS shimmy_csi: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every judged figure equalled signoff-13's apart from the bench time: the six runs took
+62.0 s (note "the runs took 62 s in all"), against 48.6 s in signoff-13, with the
+other checks beside them as before. runs/signoff.csv now holds this run's figures.
+Against signoff-9b's, which it replaces, they changed in five rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-9b (clean-9)
+     - signoff-13rec (clean-13)
+   * - ``cell_area_um2``
+     - 20,620.9
+     - 20,627.4
+   * - ``hold_slack_ns``
+     - 0.001358
+     - 0.006003
+   * - ``setup_slack_ns``
+     - 0.005974
+     - 0.004403
+   * - ``power_mw``
+     - 197.667
+     - 197.692
+   * - ``wire_length_um``
+     - 1.47157e+06
+     - 1.47039e+06
+
+The other eleven rows (die and core area, synthesized cells, endpoints, exceptions,
+period, report cycles) are unchanged.
