@@ -553,19 +553,28 @@ endpoint's pin, a round at a time for at most four rounds, where the endpoint's 
 slack at SS is at least 60 ps (``ECO_HOLD_SETUP_ROOM``); an endpoint without that room
 is reported and left. It legalizes only the new and resized cells, rips up the nets in
 violation, every net on a new, resized or moved cell and the nets of the cells within
-2 um of them (clock pins aside), and routes them again with an incremental global
-route and ``detailed_route``. When a pin loses its access point (DRT-1231), the
-session rips up that pin's net, saves ``resume.odb`` and exits with status 3, and make
-takes the route up in a new session, at most four sessions: a second
-``detailed_route`` in the stopped session began a full route (eco-7, clean-10). The
-rows are then refilled and the supplies connected. The script fails if any net is
-left without wires, and it warns when routing violations remain.
+2 um of them (clock pins aside), routes them again with an incremental global route,
+and saves the database with its route guides (``guides.odb``). A second session
+(``flow/scripts/eco_detail.tcl``), which reads that database and no timing data, runs
+``detailed_route``, so that the first session's libraries, two corners' parasitics and
+timing graph do not stay in memory beside the router (its first pass began at 8.2 GB
+in clean-13 and at 2.0 GB in eco-14). When a pin
+loses its access point (DRT-1231), the second session rips up that pin's net, saves
+``resume.odb`` and exits with status 3, and make takes the route up in a new pair of
+sessions, at most four: a second ``detailed_route`` in the stopped session began a
+full route (eco-7, clean-10). This take-up path has not been exercised since the
+route moved to a session of its own. The rows are then refilled and the supplies
+connected. The script fails if any net is left without wires, and it warns when
+routing violations remain.
 
 A routing ECO that stops leaves the swapped database in place. The make prints a
 warning and goes on, so that the finish stage and sign-off judge the swaps as they
 stand. The detailed route of the routing ECO takes about as much memory as a full
 route: in clean-10, 14 hold buffers and 1,462 nets to route again took 28 minutes in
-the second session, at a peak of 42.1 GB.
+the second session, at a peak of 42.1 GB. With the timing data in the same session,
+clean-13's routing ECO peaked at 47.5 GB of the machine's 48.3 GB; eco-14 ran the
+same ECO on clean-13's routed database with the route in its own session, at a peak of
+41.4 GB, and wrote the same database byte for byte (runs/eco-14.rst).
 
 The finish stage reads the ECO's database (``FINISH_FROM``, default ``eco``).
 

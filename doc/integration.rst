@@ -517,7 +517,8 @@ runs only what is out of date. At a fixed thread count the flow repeats its layo
 exactly, which the rebuilt check of the committed models needs; the count was seen to
 repeat at 12, the default. clean-13 took 5 h 04 min for the whole ``make signoff`` at
 12 threads, with 78 minutes of detailed routing at a peak of 40.8 GB and an ECO route
-at a peak of 47.5 GB, so run nothing beside it on a 48 GB machine. Every sign-off run
+at a peak of 47.5 GB; with the ECO's route in a session of its own, the same ECO
+peaked at 41.4 GB (runs/eco-14.rst). Run nothing beside it on a 48 GB machine. Every sign-off run
 empties its output folder first, so give each run its own ``--out`` folder. The last
 line of a run is its verdict, and only ``SIGNOFF PASS`` is signed off.
 

@@ -106,7 +106,7 @@ route: $(ROUTE_OUT)
 # Timing ECO on the routed database: extraction in a session of its own, then repair and an incremental route
 ECO_OUT := $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/inputs.md5: $(ROUTE_OUT) FORCE
-	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(ECO_MODE) $(SETUP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_SETUP_ROOM) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
+	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_detail.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(ECO_MODE) $(SETUP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_SETUP_ROOM) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS))
 $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	rm -f $@ $(BUILD)/eco/route.spef
 	if [ -z "$(ECO_SPEF_DIR)" ]; then \
@@ -116,17 +116,25 @@ $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco.log | tail -20; exit 1; }
 	test -s $@
 	@# A routing ECO that stops leaves the swapped database, which sign-off then judges as it stands
-	@# A route that stops on a pin without access point saves its database and exits with status 3; a new session
-	@# takes it up, at most three times
+	@# The edits and the incremental global route run in one session, which saves its database with the guides;
+	@# detailed routing runs in a second session that loads no timing data. A detailed route that stops on a pin
+	@# without access point saves its database and exits with status 3; a new pair of sessions takes it up, at
+	@# most three times
 	if [ "$(ECO_MODE)" = vt ]; then \
-	    rm -f $(BUILD)/eco/resume.odb; \
+	    rm -f $(BUILD)/eco/resume.odb $(BUILD)/eco/guides.odb; \
 	    for session in 1 2 3 4; do \
-	        STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco_route.tcl > $(BUILD)/logs/7_eco_route_$$session.log 2>&1; \
-	        status=$$?; grep -h "^eco:" $(BUILD)/logs/7_eco_route_$$session.log; \
+	        log=$(BUILD)/logs/7_eco_route_$$session.log; \
+	        STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco_route.tcl > $$log 2>&1; \
+	        status=$$?; grep -h "^eco:" $$log; \
+	        if [ $$status -eq 0 ] && [ -f $(BUILD)/eco/guides.odb ]; then \
+	            log=$(BUILD)/logs/7_eco_detail_$$session.log; \
+	            STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco_detail.tcl > $$log 2>&1; \
+	            status=$$?; grep -h "^eco:" $$log; \
+	        fi; \
 	        [ $$status -eq 3 ] && [ $$session -lt 4 ] || break; \
 	    done; \
 	    if [ $$status -ne 0 ]; then \
-	        grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco_route_$$session.log | tail -20; \
+	        grep -v 'STA-1212\|ORD-2011' $$log | tail -20; \
 	        echo "eco: WARNING the routing ECO stopped, the swapped database stands"; \
 	    fi; \
 	fi

@@ -64,7 +64,9 @@ Detailed routing peaked at 40,849 MB, as in clean-12. The routing ECO's detailed
 peaked at 47,497 MB, against 48,328 MB of memory on the machine (``free -m``); clean-12's
 reached 46.5 GB. It ended clean, but with under 1 GB to spare: a run beside it, or a
 machine with less memory, stops it. The thread count is pinned at 12 for
-repeatability, so lowering it to save memory would give a different layout.
+repeatability, so lowering it to save memory would give a different layout. eco-14
+(runs/eco-14.rst) later moved that detailed route into a session of its own and ran
+it again on this build: 41,384 MB, with the same database.
 
 Own checks
 ----------

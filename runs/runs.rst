@@ -392,6 +392,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 (router and rule deck)
      - 142,743 placed
      - 20,627 cells, 30,899 macros
+   * - eco-14 (clean-13's routed database, ECO route in a session of its own)
+     - ECO stage and views; database and views byte-equal to clean-13's, peak 41.4 GB
+     - as clean-13
+     - as clean-13
+     - as clean-13
+     - as clean-13
+     - 0
+     - as clean-13
+     - as clean-13
 
 Run records
 -----------
@@ -441,3 +450,4 @@ beside them.
 * `signoff-12 <signoff-12.rst>`_: the sign-off inside clean-12's ``make signoff``, failed only on the models committed from clean-10, and signoff-12r, its release run after the models were renewed
 * `clean-13 <clean-13.rst>`_: the clean rebuild of commit a007272, equal to clean-12 stage by stage
 * `signoff-13 <signoff-13.rst>`_: the sign-off inside clean-13's ``make signoff``, which passed the release bars, and signoff-13rec, the record run on its build
+* `eco-14 <eco-14.rst>`_: the routing ECO's detailed route in a session of its own, 6.1 GB lower at the same layout

@@ -247,9 +247,10 @@ puts "eco: $sized drivers sized up, $inserted hold buffers, [llength $dirty] net
     $neighbours of them beside the changed cells ([elapsed])"
 }
 
-# Route the changes
-# A pin near the changes can lose its access point (DRT-1231) on a net that was not touched; that net's wires are
-# destroyed as well and the route runs again, at most four times.
+# Route the changes globally
+# Detailed routing runs in a session of its own (eco_detail.tcl) from the database saved here, with its global route
+# guides, so that the timing data and the two corners' parasitics of this session do not stay in memory beside
+# the router's (clean-13: 8.2 GB before detailed routing, and a peak of 47.5 GB on a 48.3 GB machine).
 if {[file exists $resume]} {
     set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_routing_layers -signal $layers -clock $layers
@@ -258,53 +259,6 @@ if {[file exists $resume]} {
     global_route -start_incremental
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt -allow_congestion
-if {[catch {tee -variable route_log [list detailed_route -output_drc $out/drc.rpt -verbose 1]} message]} {
-    # Rip up the nets of the pins without access point, save, and stop with status 3 for a new session
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    require {[llength $pins] > 0} "detailed route stopped: $message"
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        }
-        require {$inst ne "NULL"} "no instance for the pin $pin"
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: $pin has no access point, [$net getName] ripped up, route to be taken up in a new session"
-    }
-    write_db $resume
-    exit 3
-}
-set violations [drt::detailed_route_num_drvs]
-puts "eco: detailed route done with $violations violations ([elapsed])"
-
-# Fill the rows and connect the supplies
-filler_placement $::env(FILL_CELLS)
-set illegal [catch {check_placement -verbose -report_file_name $out/check_placement.rpt} message]
-require {!$illegal} "check_placement after fill: $message"
-global_connect
-
-# Count the nets left open
-set open 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        incr open
-    }
-}
-require {$open == 0} "$open nets left without wires"
-
-set handle [open $out/route.rpt w]
-puts $handle "router_violations $violations"
-puts $handle "unrouted_nets $open"
-close $handle
-write_stage
+write_db $out/guides.odb
 file delete $resume
-if {$violations > 0} {
-    puts "eco: WARNING $violations routing violations left after the routing ECO (see $out/drc.rpt)"
-}
-puts "eco: routing ECO done ([elapsed])"
+puts "eco: global route done, database with guides written for detailed routing ([elapsed])"
