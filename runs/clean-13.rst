@@ -125,5 +125,14 @@ clean-13's build folder without running any stage again:
   ``u_coef_cube.g_sram[1]`` 56.8 ps and the other 19 at 53.4 ps or less. The memory's
   view allows 227 ps; sign-off's 60 ps clock-pin limit applies to the flops.
 
+A second session of the same kind, with the SS libraries, read the arrival of every
+``clk`` pin: the 12,257 flop clock pins span 415.6 to 502.4 ps (mean 449.5 ps; 90% of
+them within 429.2 to 467.2 ps), so the flops alone spread 86.8 ps, as sign-off's
+``clock_skew_ns`` of 86.7 ps says. By gated branch the mean arrival is 440.4 ps for
+``comb_clk`` (1,068 flops), 440.7 ps for ``clk_regs`` (3,876), 447.4, 455.6 and
+459.2 ps for ``lanes[2]``, ``lanes[1]`` and ``lanes[0]`` (about 1,950 each) and
+461.1 ps for ``search_clk`` (1,376); within ``lanes[0]`` the flops span 439.2 to
+502.4 ps. The memories arrive at 439.1 to 509.4 ps.
+
 The pin, strap and memory records of the final DEF equal clean-10's (MD5 of the
 ``PINS`` section and of the memory lines compared).
