@@ -134,5 +134,15 @@ them within 429.2 to 467.2 ps), so the flops alone spread 86.8 ps, as sign-off's
 461.1 ps for ``search_clk`` (1,376); within ``lanes[0]`` the flops span 439.2 to
 502.4 ps. The memories arrive at 439.1 to 509.4 ps.
 
+The latest flops are those of ``lanes[0]`` leaves 39 to 53 (means of 485 to 502 ps),
+whose drivers and sinks lie at x = 86 to 98 um and y = 117 to 170 um, in the channel
+between the store's memory columns that end near x = 84 um and start at x = 100.4 um.
+The same session on the balance stage's database, with the placement estimate and the
+M5 clock wire resistance that the tree stage uses, put them at 466 to 471 ps against a
+flop mean of 461.6 ps there (flops 432.1 to 494.0 ps). Routing thus makes them 35 to
+40 ps later relative to the mean than the tree stage sees; over all flops the final
+arrival differs from the estimate, after the shift of the mean, by -18.3 to +45.6 ps
+(standard deviation 8.4 ps).
+
 The pin, strap and memory records of the final DEF equal clean-10's (MD5 of the
 ``PINS`` section and of the memory lines compared).
