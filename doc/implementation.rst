@@ -562,8 +562,9 @@ in clean-13 and at 2.0 GB in eco-14). When a pin
 loses its access point (DRT-1231), the second session rips up that pin's net, saves
 ``resume.odb`` and exits with status 3, and make takes the route up in a new pair of
 sessions, at most four: a second ``detailed_route`` in the stopped session began a
-full route (eco-7, clean-10). This take-up path has not been exercised since the
-route moved to a session of its own. The rows are then refilled and the supplies
+full route (eco-7, clean-10). The take-up pair was run by hand on a database with one
+net's wires removed (eco-14); the DRT-1231 trigger and make's loop around it were not
+run since the route moved to a session of its own. The rows are then refilled and the supplies
 connected. The script fails if any net is left without wires, and it warns when
 routing violations remain.
 

@@ -61,8 +61,28 @@ Result
 
 The peak of the routing ECO fell from 47,497 MB to 41,384 MB, about the route stage's
 40,849 MB, with the same layout. The take-up path after DRT-1231 did not occur in
-this run and has not been exercised in its new form.
+this run.
 
 ``make views`` (299 s) then wrote ``shimmy_csi.lef``, ``shimmy_csi_slow.lib`` and
 ``shimmy_csi_fast.lib`` byte-equal to the committed ones (``cmp``), and the final DEF
 in the copied build folder is clean-13's (MD5 ``a17983621f2d0b1d0948ff85621592ef``).
+
+Take-up path
+------------
+
+The take-up after DRT-1231 was then run by hand on the same copy, without a DRT-1231:
+a session read eco-14's final database, removed the fillers, destroyed the wires of
+one net (``eco_hold_net_133477``, a hold buffer's output) and saved it as
+``resume.odb``, as the detail session does before it exits with status 3. Then
+``eco_route.tcl`` and ``eco_detail.tcl`` ran as make's second pair of sessions would::
+
+    eco: taking up the route from build/flow/eco/resume.odb
+    eco: global route done, database with guides written for detailed routing (24 s)
+    eco: detailed route done with 0 violations (3779 s)
+    eco: routing ECO done (3823 s)
+
+The router ran through 45, 45, 45, 8, 8 and 0 violations at a peak of 39,454 MB,
+refilled the rows and wrote the stage, and ``guides.odb`` was removed. One net took 63
+minutes, since each detailed route on a routed database reworks the whole block.
+The trigger itself, a pin without access point, was not produced, and the make loop
+around the pair was not run in this test.
