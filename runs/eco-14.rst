@@ -81,7 +81,7 @@ one net (``eco_hold_net_133477``, a hold buffer's output) and saved it as
     eco: detailed route done with 0 violations (3779 s)
     eco: routing ECO done (3823 s)
 
-The router ran through 45, 45, 45, 8, 8 and 0 violations at a peak of 39,454 MB,
+The router ran through 45, 45, 45, 8, 8 and 0 violations at a peak of 40,914 MB,
 refilled the rows and wrote the stage, and ``guides.odb`` was removed. One net took 63
 minutes, since each detailed route on a routed database reworks the whole block.
 The trigger itself, a pin without access point, was not produced, and the make loop
