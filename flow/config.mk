@@ -70,6 +70,8 @@ MACRO_HALO_X  := 0.864
 TAP_CELL      := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE  := 25
 PIN_LAYERS    := M4 M5
+# The abstract whose signal pins the placed pins must equal
+RELEASED_ABSTRACT := views/$(DESIGN).lef
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 

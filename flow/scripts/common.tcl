@@ -290,3 +290,58 @@ proc balance_port_registers {estimate} {
         if {$moved == 0} break
     }
 }
+
+# Signal and clock pins of an abstract: name -> {layer xMin yMin xMax yMax} in database units, from each pin's first rectangle
+proc abstract_pins {lef} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    require {[file readable $lef]} "abstract $lef cannot be read"
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set pins [dict create]
+    set name ""
+    foreach line [split $text \n] {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set signal 0
+            set layer ""
+        } elseif {$name eq ""} {
+            continue
+        } elseif {[regexp {^  END } $line]} {
+            if {$signal} {
+                require {[dict exists $pins $name]} "pin $name of $lef has no layer and rectangle"
+            }
+            set name ""
+        } elseif {[regexp {USE (SIGNAL|CLOCK|RESET|ANALOG|TIEOFF|SCAN) ;} $line]} {
+            set signal 1
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> found]} {
+            set layer $found
+        } elseif {$signal && $layer ne "" && ![dict exists $pins $name]
+                  && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            dict set pins $name [list $layer {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]]
+        }
+    }
+    require {[dict size $pins] > 0} "no signal pin read from $lef"
+    return $pins
+}
+
+# Stop the run unless every signal pin of the block stands where the released abstract has it
+proc check_released_pins {lef} {
+    set released [abstract_pins $lef]
+    set placed 0
+    set moved {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set bpin [lindex [$bterm getBPins] 0]
+        set box [lindex [$bpin getBoxes] 0]
+        set here [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        incr placed
+        if {![dict exists $released $name] || [dict get $released $name] ne $here} {
+            lappend moved $name
+        }
+    }
+    require {$placed == [dict size $released]} "$placed signal pins placed, the released abstract has [dict size $released]"
+    require {[llength $moved] == 0} \
+        "[llength $moved] pins differ from the released abstract $lef, first [lrange $moved 0 4]"
+    puts "pins: all $placed signal pins stand where the released abstract has them"
+}

@@ -176,34 +176,6 @@ close $handle
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $::env(MACRO_HALO_X) -halo_width_y $::env(MACRO_HALO)
 
-# Hold the placer to a low density in the channels between store columns
-# Each channel carries every pin of the eight memories beside it on M2 to M4, and the hold buffers that their inputs
-# need (the memory view asks 50 ps at every input), so it is kept for their own interface cells. Without the limit the
-# placer filled a third of the east channel with lanes[0] logic, and the clock leaves there ran 35 to 45 ps late after
-# routing. The blockage is soft, so legalization and repair may still place cells in it.
-set store_columns {}
-foreach inst [dict get $groups csi_snapshot_store] {
-    set box [$inst getBBox]
-    dict set store_columns [$box xMin] [list [$box xMax] \
-        [expr {[dict exists $store_columns [$box xMin]] ? min([$box yMin], [lindex [dict get $store_columns [$box xMin]] 1]) : [$box yMin]}] \
-        [expr {[dict exists $store_columns [$box xMin]] ? max([$box yMax], [lindex [dict get $store_columns [$box xMin]] 2]) : [$box yMax]}]]
-}
-set column_edges [lsort -integer [dict keys $store_columns]]
-set channels 0
-foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
-    lassign [dict get $store_columns $left] left_end left_bottom left_top
-    set gap [expr {$right - $left_end}]
-    if {abs($gap - $::env(CHANNEL_WIDTH) * $dbu) > $dbu} continue
-    lassign [dict get $store_columns $right] right_end right_bottom right_top
-    set blockage [odb::dbBlockage_create $block $left_end [expr {min($left_bottom, $right_bottom)}] $right [expr {max($left_top, $right_top)}]]
-    $blockage setSoft
-    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
-    incr channels
-    puts [format "floorplan: store channel %.1f to %.1f um held to %s%% placement density" \
-        [expr {double($left_end) / $dbu}] [expr {double($right) / $dbu}] $::env(CHANNEL_DENSITY)]
-}
-require {$channels == 2} "found $channels channels between store columns, expected 2"
-
 # Swap plain flops for scan flops, except in the synchronizers
 set sync_paths {}
 set handle [open build/flow/synth/synchronizers.txt]

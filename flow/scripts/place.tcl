@@ -18,7 +18,43 @@ set dbu [$block getDefUnits]
 # Spread the cells, then place the pins against them
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_ports
+# The pins are the integration contract: they must stand where the released abstract has them. The abstract is not a
+# stamped input of this stage, since a renewed abstract with the same pins does not change the placement.
+check_released_pins $::env(RELEASED_ABSTRACT)
 puts "place: initial placement done ([elapsed])"
+
+# Hold the placer to a low density in the channels between store columns
+# Each channel carries every pin of the eight memories beside it on M2 to M4, and the hold buffers that their inputs
+# need (the memory view asks 50 ps at every input), so it is kept for their own interface cells. Without the limit the
+# placer filled a third of the east channel with lanes[0] logic, and the clock leaves there ran 35 to 45 ps late after
+# routing. The blockage is soft, so legalization and repair may still place cells in it.
+# It is made here, after the pins, and not in the floorplan: the pin placer places the pins against the first spread,
+# and with the blockage in the floorplan that spread changed and 548 of the 579 pins moved, which the released
+# abstract does not allow; the port fences on the east edge then grew from two bands to four and packed the cells
+# beside them to full density, where detailed routing stalled near 1,400 violations.
+set store_columns {}
+foreach inst [memory_instances] {
+    if {![string match u_snapshot_store.* [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict set store_columns [$box xMin] [list [$box xMax] \
+        [expr {[dict exists $store_columns [$box xMin]] ? min([$box yMin], [lindex [dict get $store_columns [$box xMin]] 1]) : [$box yMin]}] \
+        [expr {[dict exists $store_columns [$box xMin]] ? max([$box yMax], [lindex [dict get $store_columns [$box xMin]] 2]) : [$box yMax]}]]
+}
+set column_edges [lsort -integer [dict keys $store_columns]]
+set channels 0
+foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
+    lassign [dict get $store_columns $left] left_end left_bottom left_top
+    set gap [expr {$right - $left_end}]
+    if {abs($gap - $::env(CHANNEL_WIDTH) * $dbu) > $dbu} continue
+    lassign [dict get $store_columns $right] right_end right_bottom right_top
+    set blockage [odb::dbBlockage_create $block $left_end [expr {min($left_bottom, $right_bottom)}] $right [expr {max($left_top, $right_top)}]]
+    $blockage setSoft
+    $blockage setMaxDensity $::env(CHANNEL_DENSITY)
+    incr channels
+    puts [format "place: store channel %.1f to %.1f um held to %s%% placement density" \
+        [expr {double($left_end) / $dbu}] [expr {double($right) / $dbu}] $::env(CHANNEL_DENSITY)]
+}
+require {$channels == 2} "found $channels channels between store columns, expected 2"
 
 # Flops reached from a port through at most a few cells, with the cells between them in ::cone
 set cone {}
