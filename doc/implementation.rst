@@ -553,9 +553,11 @@ at memory inputs (measure-15). Hold repair may use the delay cells ``HB1xp67`` t
 ``HB4xp67`` (``HOLD_CELLS``), which the platform's list of barred cells otherwise
 holds back, because one of them gives the delay of several ``BUFx2``.
 
-The floorplan holds the placer to 20% of the sites in the two 16 um channels between
+The placement stage holds the placer to 20% of the sites in the two 16 um channels between
 store columns (``CHANNEL_DENSITY``, a soft blockage, so that legalization and repair
-may still use them). Each channel carries every pin of the eight memories beside it
+may still use them). The limit is set once the pins are placed: the pin placer places
+the pins against the first spread of the cells, and with the limit already in the
+floorplan that spread changed and 548 of the 577 signal pins moved (route-16). Each channel carries every pin of the eight memories beside it
 on M2 to M4 and the hold buffers of their inputs. In the release the placer filled a
 third of the channel at x = 84.4 to 100.4 um with ``lanes[0]`` logic, and the clock
 leaves there were the latest sinks after routing. With the limit the channel holds the

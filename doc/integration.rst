@@ -58,9 +58,12 @@ Pins
 
 Every signal pin is a 0.024 x 0.084 um shape, lying across the edge, at least two
 tracks from its neighbour. The edge and layer of each group are fixed by the flow.
-The position along the edge is chosen by the pin placer against the placement, so it
-can move when the block is rebuilt. Take positions from the abstract of the run that
-you integrate. The spans below are pin centres in the final DEF of clean-13, measured
+The position along the edge is chosen by the pin placer against the first spread of
+the cells, and the flow holds it there: the placement stage stops unless every signal
+pin stands where the committed abstract (``views/shimmy_csi.lef``) has it, and ``make
+views`` stops unless the rebuilt abstract's size and every ``PIN`` section equal the
+committed ones (``flow/checks/abstract_pins.py``), before ``RECORD=1`` may renew them.
+Both checks are run on a moved pin by ``make check-faults``. The spans below are pin centres in the final DEF of clean-13, measured
 from the south-west corner along the edge.
 
 .. list-table::

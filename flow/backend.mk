@@ -198,6 +198,8 @@ views: $(FINAL_GDS)
 	        || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/9_views_$$session.log | tail -20; exit 1; }; \
 	    grep -h "^views:" $(BUILD)/logs/9_views_$$session.log; \
 	done
+	@# The outline and pins must equal the committed abstract's, with RECORD=1 too
+	python3 $(CHECKS)/abstract_pins.py $(VIEWS)/$(DESIGN).lef views/$(DESIGN).lef
 	@if [ -n "$(RECORD)" ]; then \
 	    mkdir -p views && cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib views/ \
 	    && echo "views: committed copies renewed in views/"; \

@@ -507,3 +507,4 @@ beside them.
 * `eco-14 <eco-14.rst>`_: the routing ECO's detailed route in a session of its own, 6.1 GB lower at the same layout
 * `measure-15 <measure-15.rst>`_: release 1.0's clock arrivals by branch and level, its hold buffers by class, and leaf arrivals estimated against routed
 * `tree-15 <tree-15.rst>`_: the tree rebuilt above its leaves and balanced at global route, with place-15, place-15b, cts-15a, cts-15b, the balance runs, groute-15b, groute-15c and route-15c
+* `route-16 <route-16.rst>`_: why route-15c stalled (pins moved by the channel limit in the floorplan, dense cells beside the east port fences) and the placement that keeps the pins

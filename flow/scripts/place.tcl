@@ -29,7 +29,7 @@ puts "place: initial placement done ([elapsed])"
 # placer filled a third of the east channel with lanes[0] logic, and the clock leaves there ran 35 to 45 ps late after
 # routing. The blockage is soft, so legalization and repair may still place cells in it.
 # It is made here, after the pins, and not in the floorplan: the pin placer places the pins against the first spread,
-# and with the blockage in the floorplan that spread changed and 548 of the 579 pins moved, which the released
+# and with the blockage in the floorplan that spread changed and 548 of the 577 signal pins moved, which the released
 # abstract does not allow; the port fences on the east edge then grew from two bands to four and packed the cells
 # beside them to full density, where detailed routing stalled near 1,400 violations.
 set store_columns {}

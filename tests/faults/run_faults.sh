@@ -53,6 +53,20 @@ else
     misses=$((misses + 1))
 fi
 
+# Placement's released-pin check with one pin moved by one track
+if [ -s "$good" ]; then
+    expect_fail moved_pin "FAIL: 1 pins differ from the released abstract" make --no-print-directory fault-shell \
+        COMMAND="env STAGE_DIR=$out/moved_pin DB=$good openroad -no_init -exit tests/faults/moved_pin.tcl"
+    grep -q "pins: all .* signal pins stand where" "$out/moved_pin.log" || { echo "faults: MISS moved_pin, the unmoved abstract did not pass"; misses=$((misses + 1)); }
+else
+    echo "faults: MISS moved_pin, $good is needed to run the check"
+    misses=$((misses + 1))
+fi
+
+# Abstract with one pin moved by one track against the committed abstract
+sed '0,/RECT  0 227.28 0.084 227.304 ;/s//RECT  0 227.424 0.084 227.448 ;/' views/shimmy_csi.lef > "$out/moved_pin.lef"
+expect_fail abstract_pins "abstract_pins: FAIL.*1 pins changed" python3 flow/checks/abstract_pins.py "$out/moved_pin.lef" views/shimmy_csi.lef
+
 # Own sign-off scripts on small bad inputs
 expect_fail backend_vt_share "vt_share: FAIL" tests/faults/backend_vt_share.sh
 expect_fail backend_bumps "bumps: FAIL" tests/faults/backend_bumps.sh
