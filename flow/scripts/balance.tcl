@@ -414,6 +414,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
         if {$early} {
+            # The nearest whole count of stages. Counting only as far as the top of the window left leaves up to
+            # 25 ps early with a 33 ps stage (balance-16b, 33.6 ps), and rounding may put a leaf past the window,
+            # which a round that widens the skew takes back below.
             set count [expr {$stage eq "" ? 1 : round(-$offset / $stage)}]
             set size [lsearch -exact $sizes [$driver getMaster]]
             if {$count > 0} {
@@ -509,6 +512,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
     set counts [dict create delay 0 stages 0 undelay 0 upsize 0 downsize 0 raise 0 memory 0 split 0]
+    # The reverse of each move, where one is kept, so that a round that widens the skew can be taken back
+    set undo {}
+    set undoable 1
+    foreach move $moves {
+        lassign $move kind driver value
+        switch $kind {
+            delay { lappend undo [list undelay $driver $value] }
+            resize { lappend undo [list resize $driver [$driver getMaster]] }
+            default { set undoable 0 }
+        }
+    }
     foreach move $moves {
         lassign $move kind
         dict incr counts $kind
@@ -559,11 +573,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     legalize
     reroute_estimate
+    set before $figures
     set figures [measure]
     set stage [delay_stage]
     lappend table [list $round $target $figures $outside $counts]
     puts [format "balance: round %d done, %s, delay stage %s ps (%s)" $round [describe $figures] \
         [expr {$stage eq "" ? "-" : [format %.1f $stage]}] [elapsed]]
+    # A round that widens the skew is taken back, and the rounds stop: the next one would start from the same leaves
+    if {[dict get $figures skew] > [dict get $before skew]} {
+        if {!$undoable} {
+            puts "balance: round $round widened the skew, kept, since it made moves that are not taken back"
+            continue
+        }
+        foreach move $undo {
+            lassign $move kind driver value
+            if {$kind eq "undelay"} {
+                remove_delay $driver $value
+            } else {
+                $driver swapMaster $value
+                lappend edited $driver
+            }
+        }
+        legalize
+        reroute_estimate
+        set figures [measure]
+        set stage [delay_stage]
+        lappend table [list undo "" $figures "" {}]
+        puts [format "balance: round %d taken back, %s (%s)" $round [describe $figures] [elapsed]]
+        break
+    }
 }
 
 # Balance the port registers again
