@@ -69,6 +69,8 @@ VIEWS           := build/views
 # Clock targets at every corner, in ps
 CLOCK_SKEW_LIMIT := 30
 PORT_SKEW_LIMIT  := 30
+# Clock-pin slew at TT: sign-off's limit for flop clock pins, held at every memory clock pin too
+CLOCK_SLEW_LIMIT := 60
 
 # ECO round: parasitics from sign-off when given, else extracted from the routed database
 ECO_SPEF_DIR    ?=
@@ -87,9 +89,9 @@ FINISH_FROM     ?= eco
 
 export BALANCE_ROUNDS BALANCE_TOLERANCE BALANCE_DELAY_BUFFER BALANCE_SIZES BALANCE_LATE_WEIGHT BALANCE_RAISE
 export GROUTE_SLEW_MARGIN HOLD_CELLS CTS_FANOUT CTS_MEMORY_FANOUT CTS_HEAD_FANOUT CTS_GROUP_SPAN CTS_HEAD_BUFFER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CLOCK_TREE_LAYERS CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE LEAF_REACH PORT_CLOCK_OFF PORT_LEAF_ADD GROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
-export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_MODE FINISH_FROM
+export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT CLOCK_SLEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_MODE FINISH_FROM
 
-.PHONY: cts balance groute route finish eco views check-clocks check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
+.PHONY: cts balance groute route finish eco views check-clocks check-clock-slew check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
 
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
@@ -212,6 +214,13 @@ check-clocks: $(FINAL_GDS)
 	    > $(BUILD)/logs/check_clocks.log 2>&1 || { grep -h "^clock_report:\|^FAIL\|Error" $(BUILD)/logs/check_clocks.log; exit 1; }
 	@grep -h "^clock_report:" $(BUILD)/logs/check_clocks.log
 
+# Clock-pin slew at TT, flops and memories, in a session with the typical corner alone
+check-clock-slew: $(FINAL_GDS)
+	@mkdir -p $(BUILD)/checks $(BUILD)/logs
+	STAGE_DIR=$(BUILD)/checks DB=$(FINAL_OUT) SPEF=$(BUILD)/final/$(DESIGN).spef $(OPENROAD) $(CHECKS)/clock_slew.tcl \
+	    > $(BUILD)/logs/check_clock_slew.log 2>&1 || { grep -h "^clock_slew:\|^FAIL\|Error" $(BUILD)/logs/check_clock_slew.log; exit 1; }
+	@grep -h "^clock_slew:" $(BUILD)/logs/check_clock_slew.log
+
 # SLVT share of the final netlist
 check-vt: $(FINAL_GDS)
 	python3 $(CHECKS)/vt_share.py --limit $(SLVT_LIMIT) $(BUILD)/final/$(DESIGN).v
@@ -224,7 +233,7 @@ bumps: $(FINAL_GDS)
 scan-sim: $(FINAL_GDS)
 	tb/scan/run_scan.sh $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.txt build/backend/scan
 
-check-backend: check-clocks check-vt scan-sim
+check-backend: check-clocks check-clock-slew check-vt scan-sim
 
 # Withdrawn memory shape in every final view
 withdrawn-final: $(FINAL_GDS)
@@ -234,9 +243,9 @@ withdrawn-final: $(FINAL_GDS)
 reset-sim:
 	tb/run_unit.sh
 
-# Project checks beside sign-off: clocks, SLVT share, scan shift, withdrawn shape, four-state reset
+# Project checks beside sign-off: clocks, clock-pin slew, SLVT share, scan shift, withdrawn shape, four-state reset
 # Each is a target of its own, so that make -k runs every one of them when another fails.
-own-checks: check-clocks check-vt scan-sim withdrawn-final reset-sim
+own-checks: check-clocks check-clock-slew check-vt scan-sim withdrawn-final reset-sim
 
 # Every result from the committed files, then the sign-off verdict
 # The own checks run to the end even when one fails, and any failure fails the target after sign-off has run.

@@ -80,3 +80,62 @@ Fix (commit e806160 and the next)
 - Both checks were seen to fail on a pin moved by one track in ``make check-faults``
   (``moved_pin`` and ``abstract_pins``), and the placement check to pass on an
   abstract written from the same database.
+
+place-16: the placement that keeps the pins
+-------------------------------------------
+
+``make finish THREADS=12`` of commit e806160, in a scratch checkout whose build held
+clean-13's synthesis (floorplan, power grid and everything after rebuilt), started at
+21:31. Its placement stage::
+
+    pins: all 577 signal pins stand where the released abstract has them
+    place: store channel 34.9 to 50.9 um held to 20% placement density
+    place: store channel 84.4 to 100.4 um held to 20% placement density
+    place: 1010 port registers and their gates fenced in 24 bands (224 s)
+
+Setup after placement was +0.0 ps at SS. The east channel holds 405.3 um2 of cells
+(place-15b: 460, release 1.0: 1,947), and no 5 um bin holds more than 469 instance
+pins (groute-15c: 851).
+
+cts-16 and the balance runs
+---------------------------
+
+The tree stage (cts-16) built the tree of commit 79019df on this placement: flop
+arrivals 419.2 to 493.6 ps on its own estimate, clock-pin slew at most 44.8 ps at SS
+(M2 estimate), setup -182.4 ps at SS before any repair. The balance stage then read
+821 leaves with global-route parasitics at 101.6 ps of skew (groute-15c's tree: 89.2).
+Three balance runs on cts-16's database, each skew after each round at SS on
+global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Balance stage
+     - Rounds 1 to 5
+     - End
+   * - balance-16a (``make``, 12 threads)
+     - commit e806160
+     - 50.9, 36.8, 28.7, 31.4, 33.3
+     - 33.3
+   * - balance-16b (4 threads asked, 12 used)
+     - stages counted only as far as the top of the window
+     - 61.0, 41.9, 36.7, 33.8, 33.6
+     - 33.6
+   * - balance-16c (12 threads)
+     - commit 536dcb5: a round that widens the skew is taken back
+     - 50.9, 36.8, 28.7, 31.4, taken back
+     - 29.4
+
+In balance-16a the fourth and fifth rounds put early leaves past the window (a leaf
+17 ps early took one 33 ps stage) and the late-weighted target rose with them, from
+493.0 to 499.0 ps. balance-16b stopped that but left 391 leaves more than 8 ps before its
+last target (493.0 ps), the earliest 25.7 ps before it, which one stage would
+overshoot or not reach, so its count rule was not kept. balance-16c repeated
+balance-16a's rounds to the fourth figure for figure, took the fourth back, and ended
+at 29.4 ps (flops 475.3 to 504.8 ps, memories 480.2 to 495.7 ps); the undone round
+did not return to 28.7 ps exactly, because the moved nets are routed again.
+
+The run of place-16 went on from balance-16a's database (33.3 ps) to global route,
+detailed route and the ECO stage, to show whether the route converges and what the new
+tree gives after routing; balance-16c's change is judged at global route only.

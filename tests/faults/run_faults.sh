@@ -53,6 +53,15 @@ else
     misses=$((misses + 1))
 fi
 
+# Clock-pin slew at TT on the placed database, whose clock reaches every flop and memory unbuffered
+if [ -s "$good" ]; then
+    expect_fail clock_slew "clock_slew: FAIL .* clock pins over 60 ps at TT" make --no-print-directory fault-shell \
+        COMMAND="env STAGE_DIR=$out/clock_slew DB=$good SPEF=tests/cases/faults/no_parasitics.spef openroad -no_init -exit flow/checks/clock_slew.tcl"
+else
+    echo "faults: MISS clock_slew, $good is needed to run the check"
+    misses=$((misses + 1))
+fi
+
 # Placement's released-pin check with one pin moved by one track
 if [ -s "$good" ]; then
     expect_fail moved_pin "FAIL: 1 pins differ from the released abstract" make --no-print-directory fault-shell \
