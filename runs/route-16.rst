@@ -139,3 +139,46 @@ did not return to 28.7 ps exactly, because the moved nets are routed again.
 The run of place-16 went on from balance-16a's database (33.3 ps) to global route,
 detailed route and the ECO stage, to show whether the route converges and what the new
 tree gives after routing; balance-16c's change is judged at global route only.
+
+groute-16
+---------
+
+The global-route stage on balance-16a's database took 4,225 s, 2,691 s of it in hold
+repair. It left no congested gcell and no slew or capacitance violation, and
+3,930 hold buffers (``flow/checks/hold_classes.tcl``, FF)::
+
+    class                           buffers endpoints     skew      min      max      raw no clock
+    memory data                        1117       769     33.0      6.1     47.9     48.5        0
+    memory address                        9         9     32.2     28.8     34.2     47.8        0
+    memory enable                         8         5     34.7     29.2     43.2     50.2        0
+    scan shift                         2067      2067     23.1     -2.2     50.6     42.0        0
+    flop to flop                         27        27      7.1     -0.0     37.2     41.6        0
+    output port                           0         0
+    other: input port to D              702       411        -        -        -        -      411
+
+and timing on global-route parasitics::
+
+    slow  setup wns    -72.2 ps  tns    -9693.9 ps  hold wns     11.1 ps  tns        0.0 ps
+    fast  setup wns    136.8 ps  tns        0.0 ps  hold wns     -8.1 ps  tns     -104.0 ps
+
+Hold at FF is 8.1 ps short after the repair (groute-15c: +3.1 ps); the ECO stage
+repairs hold on extracted parasitics.
+
+route-16: the detailed route converges again
+--------------------------------------------
+
+The detailed route of groute-16's database (12 threads) converged as clean-13's did::
+
+    Number of violations = 38433.
+    Number of violations = 6917.
+    Number of violations = 5322.
+    Number of violations = 118.
+    Number of violations = 1.
+    Number of violations = 0.
+
+    route: detailed route done with 0 violations (3883 s)
+
+The router took 60 min 45 s at a peak of 39,010 MB, for 1,418,174 um of wire
+(clean-13: 1,470,390 um), 131,225 um of it on M6 and 43,901 um on M7. With the pins
+back where release 1.0 has them and no dense bin beside the east port fences, the
+route needs no more iterations than clean-13's, which supports the diagnosis above.
