@@ -79,8 +79,9 @@ if {$before == 0} {
 # are. The swaps are made on the database directly: through the resizer (repair_timing -sequence vt_swap and
 # replace_cell) they marked the nets of each swapped cell for the global router, whose incremental update then
 # dropped those nets' wires (eco-8, where the extracted load of one flop output fell from 20.9 to 5.3 fF). Each
-# round swaps every cell on the failing setup paths to its SLVT twin; a round that makes hold at the fast corner
-# worse than before the ECO is taken back and ends the swaps. Drivers of pins over the slew limit follow.
+# round swaps every cell on the failing setup paths to its SLVT twin; where hold at the fast corner falls below its
+# value before the ECO, the swaps on the hold paths below it are taken back, and a round that still leaves hold
+# lower, or keeps no swap, is taken back whole and ends the swaps. Drivers of pins over the slew limit follow.
 if {$::env(ECO_MODE) eq "vt"} {
     proc wired_nets {} {
         set count 0
@@ -129,7 +130,37 @@ if {$::env(ECO_MODE) eq "vt"} {
             }
         }
         if {[llength $round_swaps] == 0} break
-        if {[fast_hold] < $hold_floor} {
+        # Take back first only the swaps on the fast corner's hold paths that fell below the floor: a swap speeds
+        # every path through its cell, and with hold already short before the ECO (-1.5 ps at FF on route-16's
+        # layout) one such path took back the whole first round and left setup at -79.9 ps
+        set round_masters [dict create]
+        foreach swap $round_swaps {
+            lassign $swap inst master
+            if {![dict exists $round_masters $inst]} {
+                dict set round_masters $inst $master
+            }
+        }
+        set kept [llength [dict keys $round_masters]]
+        for {set pass 1} {$pass <= 5 && [fast_hold] < $hold_floor} {incr pass} {
+            set reverted 0
+            foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $hold_floor] {
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {[get_property $pin is_port]} continue
+                    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                    if {[dict exists $round_masters $inst] && [$inst getMaster] ne [dict get $round_masters $inst]} {
+                        $inst swapMaster [dict get $round_masters $inst]
+                        incr reverted
+                    }
+                }
+            }
+            incr kept -$reverted
+            puts [format "eco: setup round %d, %d swaps on hold paths below %.1f ps at FF taken back, hold %.1f ps" \
+                $round $reverted $hold_floor [fast_hold]]
+            if {$reverted == 0} break
+        }
+        if {[fast_hold] < $hold_floor || $kept == 0} {
             foreach swap $round_swaps {
                 lassign $swap inst master
                 $inst swapMaster $master
@@ -137,7 +168,7 @@ if {$::env(ECO_MODE) eq "vt"} {
             puts "eco: setup round $round taken back, hold at FF would fall below [format %.1f $hold_floor] ps"
             break
         }
-        puts [format "eco: setup round %d, %d cells swapped, slow setup %.1f ps" $round [llength $round_swaps] \
+        puts [format "eco: setup round %d, %d cells swapped, slow setup %.1f ps" $round $kept \
             [sta::worst_slack -max -scene slow]]
     }
 
