@@ -182,3 +182,74 @@ The router took 60 min 45 s at a peak of 39,010 MB, for 1,418,174 um of wire
 (clean-13: 1,470,390 um), 131,225 um of it on M6 and 43,901 um on M7. With the pins
 back where release 1.0 has them and no dense bin beside the east port fences, the
 route needs no more iterations than clean-13's, which supports the diagnosis above.
+
+eco-16 and finish-16
+--------------------
+
+The ECO stage of commit e806160 read the routed database with its own extraction::
+
+    slow  setup wns    -79.9 ps  hold wns      9.7 ps
+    fast  setup wns    133.5 ps  hold wns     -1.5 ps
+    eco: setup round 1 taken back, hold at FF would fall below -1.5 ps
+    eco: 48 hold buffers inserted, slow setup -79.9 ps, fast hold 5.0 ps by the estimate
+    eco: detailed route done with 0 violations (2109 s)
+
+Hold at FF was already short before the ECO, so the rule that took a round back when
+hold fell below its value before the ECO took back the whole first round of
+threshold-voltage swaps, and no cell was swapped. The finish stage then read::
+
+    slow  setup wns    -81.6 ps  tns    -9860.1 ps  hold wns     10.1 ps  tns        0.0 ps
+    fast  setup wns    133.3 ps  tns        0.0 ps  hold wns      4.1 ps  tns        0.0 ps
+
+so this layout misses setup at SS by 81.6 ps and would fail sign-off; it was not run
+through sign-off. The whole ``make finish`` took 208 min.
+
+eco-16b ran the ECO stage's first session (``flow/scripts/eco.tcl``) of commit ba1ec60
+by hand on the same routed database and extraction, with 12 threads. Where a round
+pushes hold at FF below its value before the ECO, it now takes back first only the
+swaps on the hold paths below it::
+
+    eco: setup round 1, 2 swaps on hold paths below -1.5 ps at FF taken back, hold -1.5 ps
+    eco: setup round 1, 1187 cells swapped, slow setup 0.8 ps
+    eco: setup round 2, 2 swaps on hold paths below -1.5 ps at FF taken back, hold -1.5 ps
+    eco: setup round 2 taken back, hold at FF would fall below -1.5 ps
+
+Setup at SS by the stage's own estimate went from -79.9 to +0.8 ps (clean-13's ECO
+stage: -88.8 to +4.4 ps at sign-off). The routing ECO and the finish stage were not
+run after it.
+
+finish-16's final database, read by the project's checks (commit 07bb7aa's
+``flow/checks/clock_report.tcl`` and ``clock_slew.tcl``, run by hand on its database
+and SPEF)::
+
+    clock_report: slow    clk   insertion  441.6 ps  skew   55.6 ps over 12279 pins  port registers 478 within  22.5 ps  memories  417.1 to  448.1 ps
+    clock_report: fast    clk   insertion  284.8 ps  skew   40.1 ps over 12279 pins  port registers 478 within  20.3 ps  memories  272.8 to  290.7 ps
+    clock_report: typical clk   insertion  342.3 ps  skew   43.6 ps over 12279 pins  port registers 478 within  20.8 ps  memories  325.6 to  347.7 ps
+    clock_slew: typical flop   clock pins 12345  worst slew   36.8 ps at u_combiner.t_1[1]_reg/CLK
+    clock_slew: typical memory clock pins    22  worst slew   25.2 ps at u_beam_buffer.u_z_high.u_macro/clk
+
+Against release 1.0 (clean-13): skew 93.8 / 79.7 / 75.1 to 55.6 / 43.6 / 40.1 ps at
+SS / TT / FF, insertion 449.5 to 441.6 ps at SS, the worst memory clock pin 137.3 to
+25.2 ps at TT. Hold buffers in the final netlist: 3,930 from global route and 49 from
+the ECO stage, 3,979 in all against 14,074. Standard-cell area without taps, from the
+final area report: 19,994.6 um2 against 20,627.4 um2 (the repair buffers 3,275.7 against
+3,947.8 um2, the tree's buffers 105.1 and the 869 ``BUFx4`` delay stages among
+121.6 um2). Power was not measured, since sign-off was not run.
+
+Routed against global-route arrivals
+------------------------------------
+
+A scratch session (not committed) read finish-16's database and SPEF at SS and wrote
+each leaf's late arrival with the flow's own ``clock_leaves`` and ``clock_arrival``;
+the 821 leaves were matched with balance-16a's table after balance (global-route
+parasitics). Routed arrivals are 20.6 ps earlier on average, with 5.7 ps of standard
+deviation, as in measure-15. The spread grew from 33.3 to 55.6 ps because the errors
+are grouped: the 22 memory leaves came out 16 to 20 ps earlier than the mean shift
+(``clknet_memory_pin_19``: 508.5 at global route, 467.5 routed), and the leaves of
+``clk_regs`` and ``comb_clk`` in the north-east logic (x = 172 to 225 um, y = 150 to
+275 um) 15 to 17 ps later. The clock report's earliest pin at SS is now a store
+memory's clock pin (``g_sram[14]``) and its latest a flop's
+(``u_ingest.wt_wr_data[10]_reg``); the report takes each arrival midway between the
+early and the late one, so its pins need not be those of the late table. A balance that corrects its global-route arrivals by
+group, or that reads the clock nets routed in detail, is the next attempt; neither was
+run.

@@ -446,6 +446,33 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - not routed
      - not counted
      - not counted
+   * - place-16 to finish-16 (commit e806160, pins kept, balance-16a)
+     - final database, 0 router violations; skew 55.6 ps at SS, not signed off
+     - -81.6 slow
+     - -9.9
+     - +10.1 slow, +4.1 fast
+     - none
+     - 0 after five iterations
+     - 3,979 hold buffers
+     - 19,994.6 cells
+   * - balance-16c (commit 536dcb5, on cts-16)
+     - balance stage, 29.4 ps at SS on global-route parasitics
+     - not repaired
+     - not repaired
+     - not repaired
+     - none
+     - not routed
+     - not counted
+     - not counted
+   * - eco-16b (commit ba1ec60's ECO session on route-16)
+     - threshold-voltage swaps, 1,187 cells
+     - +0.8 slow (stage estimate)
+     - not read
+     - -1.5 fast (before hold repair)
+     - none
+     - not routed
+     - as route-16
+     - not counted
    * - groute-15b (bal-637's balance, 50.3 ps at global route)
      - global route with repair, 3,508 hold buffers
      - -72.3 slow
@@ -507,4 +534,4 @@ beside them.
 * `eco-14 <eco-14.rst>`_: the routing ECO's detailed route in a session of its own, 6.1 GB lower at the same layout
 * `measure-15 <measure-15.rst>`_: release 1.0's clock arrivals by branch and level, its hold buffers by class, and leaf arrivals estimated against routed
 * `tree-15 <tree-15.rst>`_: the tree rebuilt above its leaves and balanced at global route, with place-15, place-15b, cts-15a, cts-15b, the balance runs, groute-15b, groute-15c and route-15c
-* `route-16 <route-16.rst>`_: why route-15c stalled (pins moved by the channel limit in the floorplan, dense cells beside the east port fences) and the placement that keeps the pins
+* `route-16 <route-16.rst>`_: why route-15c stalled (pins moved by the channel limit in the floorplan, dense cells beside the east port fences), the placement that keeps the pins, and place-16 to finish-16 with the balance runs and eco-16b
