@@ -618,9 +618,13 @@ It has two modes (``ECO_MODE``):
 
 * ``vt``, the default, swaps cells for their SLVT twins, which have the same outline
   and pins, so no wire changes and nothing is routed again. Each round swaps every
-  cell on the setup paths below the 5 ps margin (``ECO_SETUP_MARGIN``). A round that
-  makes hold at the fast corner worse than before the ECO is taken back and ends the
-  swaps. The drivers of pins over the slew limit are then swapped, for up to three
+  cell on the setup paths below the 5 ps margin (``ECO_SETUP_MARGIN``). Where a round
+  makes hold at the fast corner worse than before the ECO, the swaps on the hold paths
+  below that value are taken back first; a round that still leaves hold lower, or
+  keeps no swap, is taken back whole and ends the swaps. Taking back the whole round at
+  once left route-16's layout, whose hold at FF was -1.5 ps before the ECO, with no
+  swap and setup at -81.6 ps; with the swaps on two hold paths taken back the first
+  round kept 1,187 swaps for +0.8 ps by the stage's estimate (eco-16b). The drivers of pins over the slew limit are then swapped, for up to three
   rounds, and those still over it are listed for the routing ECO. The ECO sessions
   take the slew limit as 300 ps (``ECO_SLEW_TARGET``), 6% under the libraries' 320 ps,
   because detailed routing and extraction took nets that global route had repaired to
