@@ -253,3 +253,24 @@ memory's clock pin (``g_sram[14]``) and its latest a flop's
 early and the late one, so its pins need not be those of the late table. A balance that corrects its global-route arrivals by
 group, or that reads the clock nets routed in detail, is the next attempt; neither was
 run.
+
+finish-16b: the routing ECO and the finish stage after eco-16b
+--------------------------------------------------------------
+
+On eco-16b's database (1,187 swaps), the routing ECO (``eco_route.tcl`` and
+``eco_detail.tcl`` of commit 1b53aa4, by hand, 12 threads) and the finish stage
+(``finish.tcl``, ``FINISH_FROM=eco``) were run in the same scratch build::
+
+    eco: 48 hold buffers inserted, slow setup 0.8 ps, fast hold 5.0 ps by the estimate
+    eco: detailed route done with 0 violations (2039 s)
+    slow  setup wns      0.7 ps  tns        0.0 ps  hold wns     10.1 ps  tns        0.0 ps
+    fast  setup wns    160.9 ps  tns        0.0 ps  hold wns      4.1 ps  tns        0.0 ps
+
+Setup and hold are met on the finish stage's own extraction, at 0.7 ps of setup
+slack at SS where clean-13 had 4.4 ps at sign-off. The cell area is finish-16's (the
+swaps keep outlines); the clock tree is unchanged, so the clock report was not run
+again. Sign-off, power and the worst data slew were not run on this layout. The finish
+stage's skew table shows the clock gates' enable paths: ``u_search_gate.u_icg/CLK``
+arrives at 194.0 ps at SS against 496.5 ps at the launching register, since the gates
+stand at their branch centres, high in the tree; those paths keep 309 ps less of the
+cycle.

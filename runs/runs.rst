@@ -464,6 +464,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - not routed
      - not counted
      - not counted
+   * - finish-16b (routing ECO and finish on eco-16b, commit 1b53aa4's scripts)
+     - final database, 0 router violations; not signed off
+     - +0.7 slow
+     - 0.0
+     - +10.1 slow, +4.1 fast
+     - none
+     - 0
+     - 3,979 hold buffers
+     - 19,994.6 cells
    * - eco-16b (commit ba1ec60's ECO session on route-16)
      - threshold-voltage swaps, 1,187 cells
      - +0.8 slow (stage estimate)
@@ -534,4 +543,4 @@ beside them.
 * `eco-14 <eco-14.rst>`_: the routing ECO's detailed route in a session of its own, 6.1 GB lower at the same layout
 * `measure-15 <measure-15.rst>`_: release 1.0's clock arrivals by branch and level, its hold buffers by class, and leaf arrivals estimated against routed
 * `tree-15 <tree-15.rst>`_: the tree rebuilt above its leaves and balanced at global route, with place-15, place-15b, cts-15a, cts-15b, the balance runs, groute-15b, groute-15c and route-15c
-* `route-16 <route-16.rst>`_: why route-15c stalled (pins moved by the channel limit in the floorplan, dense cells beside the east port fences), the placement that keeps the pins, and place-16 to finish-16 with the balance runs and eco-16b
+* `route-16 <route-16.rst>`_: why route-15c stalled (pins moved by the channel limit in the floorplan, dense cells beside the east port fences), the placement that keeps the pins, and place-16 to finish-16 with the balance runs, eco-16b and finish-16b
