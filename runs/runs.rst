@@ -482,6 +482,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - not routed
      - as route-16
      - not counted
+   * - probe-17 (finish-16's balance database, clock nets routed in detail alone)
+     - one detailed-route iteration of the 1,810 clock nets, 5,745 violations; leaf arrivals 10.0 ps from routed (global route: 8.0)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 5,745 (clock nets alone)
+     - not counted
+     - not counted
    * - groute-15b (bal-637's balance, 50.3 ps at global route)
      - global route with repair, 3,508 hold buffers
      - -72.3 slow
@@ -544,3 +553,4 @@ beside them.
 * `measure-15 <measure-15.rst>`_: release 1.0's clock arrivals by branch and level, its hold buffers by class, and leaf arrivals estimated against routed
 * `tree-15 <tree-15.rst>`_: the tree rebuilt above its leaves and balanced at global route, with place-15, place-15b, cts-15a, cts-15b, the balance runs, groute-15b, groute-15c and route-15c
 * `route-16 <route-16.rst>`_: why route-15c stalled (pins moved by the channel limit in the floorplan, dense cells beside the east port fences), the placement that keeps the pins, and place-16 to finish-16 with the balance runs, eco-16b and finish-16b
+* `probe-17 <probe-17.rst>`_: clock nets routed in detail alone as the balance's estimate, against global route and the routed arrivals
