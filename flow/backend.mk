@@ -251,12 +251,19 @@ own-checks: check-clocks check-clock-slew check-vt scan-sim withdrawn-final rese
 # The own checks run to the end even when one fails, and any failure fails the target after sign-off has run.
 # Sign-off compares its figures with runs/signoff.csv; RECORD=1 renews that file instead (make signoff RECORD=1).
 # RELEASE=1 runs the sign-off with the release bars (--release: the release-only faults too, and nothing may be open).
+# The sign-off command writes the record only in a run of its own, never in a release run, so with both set the
+# record run comes first, in build/signoff-record, and the release run then compares the new record.
 RECORD ?=
 RELEASE ?=
 signoff: $(FINAL_GDS) bumps views
 	@status=0; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	if [ -n "$(RECORD)" ] && [ -n "$(RELEASE)" ]; then \
+	    signoff run signoff/$(DESIGN).toml -j $(THREADS) --record --out build/signoff-record || status=1; \
+	    signoff run signoff/$(DESIGN).toml -j $(THREADS) --release || status=1; \
+	else \
+	    signoff run signoff/$(DESIGN).toml -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	fi; \
 	echo "signoff: own checks and sign-off run, status $$status"; \
 	exit $$status
 
