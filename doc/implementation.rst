@@ -548,6 +548,15 @@ leaf before and after). No timing is repaired in this stage: clock pins moved by
 leave the estimator's parasitics marked invalid, and a repair in the same session then
 stops (EST-0104).
 
+The balance holds only as far as global route predicts the routed clock. In clean-17
+(release 1.1) the stage ended at 29.4 ps and the routed skew at SS was 52.8 ps: the
+error of the global-route arrivals after routing is grouped, with the memory leaves 16
+to 20 ps earlier than the mean shift and the north-east ``comb_clk`` and ``clk_regs``
+leaves 15 to 17 ps later (route-16). Clock nets routed in detail alone, before the
+signal nets, were tried as a better estimate and were worse (10.0 against 8.0 ps of
+spread, probe-17), so the specification's 30 ps stays open; a balance on the routed
+database, as an ECO stage, is the next step.
+
 Hold and the channels
 ~~~~~~~~~~~~~~~~~~~~~
 

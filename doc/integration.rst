@@ -8,17 +8,16 @@ Channel estimates and weights enter on the west edge, the report leaves on the e
 edge, and the bus, clocks, resets and test ports are on the south edge. The ports
 and registers themselves are described in Shimmy-CSI interface.
 
-The block's release 1.0 layout, and the one whose abstract and timing models are
-committed, is clean-13, a clean ``make signoff`` of commit a007272, whose sign-off run
-with the release bars, signoff-13, ended ``SIGNOFF PASS`` (runs/clean-13.rst,
-runs/signoff-13.rst). clean-13 wrote the same files as clean-12, a clean ``make
-signoff`` of commit 384d1bb, at every stage, so every figure of clean-12 and
-signoff-12 below is also clean-13's and signoff-13's. Figures in this guide come from
-clean-13 and signoff-13 unless another run is named. The outline, pins, memory
-positions, straps and abstract of clean-13 are those of clean-9 and clean-10 (the
-same pin and memory records in the final DEF, the same abstract); its placement,
-clock tree and everything after them differ from theirs. Renew the figures from the
-run that you integrate.
+The block's release 1.1 layout, and the one whose abstract and timing models are
+committed, is clean-17, a clean ``make signoff`` of commit b00466a, whose sign-off run
+with the release bars, signoff-17, had not ended when this was written (runs/clean-17.rst,
+runs/signoff-17.rst). Release 1.1 is not signed off: the project's clock check fails
+on the 30 ps clock skew (see Clocks). Figures in this guide come from clean-17 and
+signoff-17 unless another run is named. Release 1.1 keeps release 1.0's RTL,
+outline, pins, memory positions and power grid: its abstract is byte-equal to release
+1.0's (clean-13), and the memory records and M9 straps of its final DEF equal
+clean-13's; its clock tree, placement inside the core and everything after them
+differ. Renew the figures from the run that you integrate.
 
 Outline and layers
 ------------------
@@ -46,11 +45,11 @@ Outline and layers
 The outline is fixed in the flow, so a rebuild keeps it. The north edge carries no
 pin. The memories stand in four columns in the west half of the core and in two
 columns along the east edge, which run from y = 114.48 um to the top of the core in
-clean-13. The flow places no memory rotated.
+clean-17 (as in clean-13). The flow places no memory rotated.
 
 The LEF abstract is written with its occupied layers bloated, so it blocks every
 layer that the block uses, M9 included. Plan no chip wiring over the block. In the
-abstract of clean-13 the obstructions cover the full width and run from y = 0 to
+abstract of clean-17 (byte-equal to clean-13's) the obstructions cover the full width and run from y = 0 to
 367.223 um, and the 2.1 um strip along the north edge holds no shape of the block.
 
 Pins
@@ -63,7 +62,7 @@ the cells, and the flow holds it there: the placement stage stops unless every s
 pin stands where the committed abstract (``views/shimmy_csi.lef``) has it, and ``make
 views`` stops unless the rebuilt abstract's size and every ``PIN`` section equal the
 committed ones (``flow/checks/abstract_pins.py``), before ``RECORD=1`` may renew them.
-Both checks are run on a moved pin by ``make check-faults``. The spans below are pin centres in the final DEF of clean-13, measured
+Both checks are run on a moved pin by ``make check-faults``. The spans below are pin centres in the final DEF of clean-13, whose abstract clean-17's equals byte for byte, measured
 from the south-west corner along the edge.
 
 .. list-table::
@@ -114,7 +113,7 @@ from the south-west corner along the edge.
 
 The block has 577 signal pins, 401 on the west edge, 67 on the east edge and 109 on
 the south edge. The report pins are placed below the memory column that lines the
-east edge, whose lowest memory starts at y = 114.48 um in clean-13, so the whole
+east edge, whose lowest memory starts at y = 114.48 um in clean-13 and clean-17, so the whole
 group lies between 106.1 and 112.5 um.
 
 The 16 unread inputs are ``haddr[1:0]``, ``htrans[0]`` and ``hwdata`` bits 11, 14,
@@ -129,7 +128,7 @@ Supply pins
 ~~~~~~~~~~~
 
 ``VDD`` and ``VSS`` are the vertical M9 straps of the block's mesh. In the final DEF
-of clean-13 each strap is 1.6 um wide and runs from y = 2.151 to y = 367.209 um. The
+of clean-13 and clean-17 (the same records) each strap is 1.6 um wide and runs from y = 2.151 to y = 367.209 um. The
 two nets alternate, each at a pitch of 10.8 um.
 
 .. list-table::
@@ -152,8 +151,8 @@ Sign-off feeds the straps at points under 16 um bumps, 50 um apart on each rail.
 bumps stand on a lattice of 25 um centred on the die, ``VDD`` on the even columns of
 the even rows and ``VSS`` on the odd columns of the odd rows. Each bump is moved
 across onto the nearest strap of its net, and the strap points under its pad become
-feed points. The bump step of ``make signoff`` gives these figures for clean-13, as
-for clean-9.
+feed points. The bump step of ``make signoff`` gives these figures for clean-17, as
+for clean-13 and clean-9 (the same power table).
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +186,22 @@ the static drop of the block alone, with ideal supplies at the feed points.
    :header-rows: 1
 
    * - Rail
-     - Drop (signoff-13)
+     - Drop (signoff-17rec)
      - Share of the 3% budget
      - Worst point
    * - ``VDD``
      - 1.77% (12.4 mV)
      - 59%
-     - ``clkbuf_4_11__f_lanes[0].lane_clk`` at (118.5, 157.4) um
+     - ``clkbuf_top_84`` at (118.7, 226.5) um
    * - ``VSS``
-     - 1.81% (12.7 mV)
-     - 60%
-     - ``lanes[0].u_lane/load_slew11656`` at (98.7, 135.0) um
+     - 1.67% (11.7 mV)
+     - 56%
+     - ``clkbuf_top_84`` at (118.7, 226.3) um
 
 If the chip keeps the same 3% from its bumps to the block's cells, about 8.6 mV on
-``VDD`` and 8.3 mV on ``VSS`` are left for the bumps and the package. The block draws
-197.7 mW at TT on the workload (signoff-13, as in signoff-9b), 128.4 mW of it in the
-memories, which is about 280 mA at 0.7 V.
+``VDD`` and 9.3 mV on ``VSS`` are left for the bumps and the package. The block draws
+196.3 mW at TT on the workload (signoff-17rec; release 1.0 197.7 mW), 128.3 mW of it in
+the memories, which is about 280 mA at 0.7 V.
 
 Clocks
 ------
@@ -220,45 +219,49 @@ Clocks
      - south edge, x = 39.1 um, M5
      - 1,000 ps
      - 10,000 ps
-     - 449.5 / 347.7 / 290.6
-     - 93.8 over 12,279 pins
+     - 445.5 / 346.4 / 288.7
+     - 52.8 over 12,279 pins
    * - ``hclk``
      - south edge, x = 216.3 um, M5
      - 4,000 ps, asynchronous to ``clk``
      - 10,000 ps
-     - 70.2 / 52.2 / 41.8
-     - 5.5 over 88 pins
+     - 71.7 / 53.0 / 42.0
+     - 4.8 over 88 pins
 
 Insertion is the mean clock arrival at the flops and skew the spread over every
 clock pin, memories included, as the project's clock check
 (``flow/checks/clock_report.tcl``) takes them on the final database and parasitics of
-clean-13. At SS the memory clock pins of ``clk`` arrive at 439.1 to 509.4 ps.
+clean-17. At SS the memory clock pins of ``clk`` arrive at 422.1 to 453.8 ps.
 
 Each input and output budget is taken from the mean clock arrival at the block's own
-port registers, which sign-off measured at 449.5 ps at SS in signoff-13. It puts the
-485 port registers of ``clk`` within 23.8 ps of that mean, which meets the
-specification's 30 ps, and the 69 of ``hclk`` within 3.0 ps of their mean of
-70.2 ps. The project's clock check, which counts 478 and 36 port registers, gives
-the same spreads. Treat the ``clk`` pin as a sink with that
-insertion delay when you balance the chip tree, so that the registers outside see
-their clock at the same time as the block's port registers.
+port registers, which sign-off measured at 445.5 ps at SS in signoff-17rec. The
+project's clock check puts the 478 port registers of ``clk`` within 15.9 ps of the
+mean flop arrival, which meets the specification's 30 ps, and the 35 of ``hclk``
+within 2.7 ps; sign-off, which counts 485 port registers of ``clk``, gives
+15.9 ps. Treat the ``clk`` pin as a sink with that insertion delay when you
+balance the chip tree, so that the registers outside see their clock at the same time
+as the block's port registers.
 
-The clock trees of clean-13 are built from 207 LVT ``BUFx12`` and 798 LVT ``BUFx8``,
-with ``BUFx12`` roots. Between the ``clk`` pin and its roots, timing repair placed a
-chain of three SLVT ``BUFx12f``, and the first of them is the only cell that the pin
-drives. Five clock gates stop the lanes, the combiner and the search unit when they
+The clock tree of ``clk`` is rebuilt above its leaves by the flow's own tree stage: a
+trunk of two buffers runs on M6 and M7 from the pin to the root at (155.5, 204.6) um,
+the root feeds the five clock gates and the ungated branches, and the leaves are then
+balanced on global-route parasitics. In clean-17 the clock nets are driven by 1,158
+``BUFx4``, 417 ``BUFx8``, 99 ``BUFx12``, 33 ``BUFx16f`` and 2 ``BUFx24`` (LVT, the nine
+of ``hclk`` among them) and the five clock gates; each memory clock pin has a buffer
+of its own. The trunk takes the clock from the pin to 202.0 ps at SS (with the SDC's
+derates, ``flow/checks/clock_groups.tcl``), and the clock gates stand at the next
+level. Five clock gates stop the lanes, the combiner and the search unit when they
 are idle.
 
-One clock target is still open. The skew of ``clk`` is 93.8 ps at SS in clean-13
-and clean-12 (98.7 ps in clean-10, 101.1 ps in clean-9) against the specification's
-30 ps, between ``u_combiner.t_1[2]_reg`` and the store memory
-``u_snapshot_store.g_sram[1]``. Sign-off measures the clock slew at the flops, which
-is 36.3 ps at most at TT in signoff-13 against the 60 ps limit. The clock pin of the
-store memory ``g_sram[9]`` reads 137.3 ps in a timing session at TT on the final
-database and extraction of clean-13 (runs/clean-13.rst), within the 227 ps
-``default_max_transition`` of the memory's Liberty view; every other memory clock pin
-reads 60 ps or less. Setup and hold are met with this skew in signoff-13, at +4.4 ps
-setup at SS and +6.0 ps hold at FF (signoff-10: +6.1 and +6.3 ps).
+Two clock targets are still open. The skew of ``clk`` is 52.8 ps at SS, 40.7 ps at TT
+and 39.7 ps at FF in clean-17 (release 1.0: 93.8, 79.7 and 75.1 ps) against the
+specification's 30 ps, between the store memory ``u_snapshot_store.g_sram[15]``
+(earliest) and ``u_combiner.word_0[46]_reg`` (latest). The insertion is 445.5 ps at
+SS against the plan's about 300 ps, since the pin lies 304 um from the root. The
+project's clock-pin slew check reads 38.0 ps at the flops and 25.1 ps at the memories
+at TT against 60 ps (release 1.0: 137.3 ps at ``g_sram[9]``), and sign-off reads
+38.0 ps at the flops. Setup and hold are met with this skew in signoff-17rec, at
++0.1 ps setup at SS and +5.1 ps hold at FF.
 
 Resets
 ------
@@ -323,8 +326,8 @@ Scan test
 ---------
 
 Every flop outside the synchronizers is an ``SDFH`` scan flop, 12,331 in all in
-clean-13, with the 14 synchronizer flops (``DFFHQNx1``) left out of the chains. Of the
-scan flops, 11,937 are ``SDFHx1`` and 394 were sized up to ``SDFHx2``, ``SDFHx3`` or
+clean-17, with the 14 synchronizer flops (``DFFHQNx1``) left out of the chains. Of the
+scan flops, 11,858 are ``SDFHx1`` and 473 were sized up to ``SDFHx2``, ``SDFHx3`` or
 ``SDFHx4`` by repair. The chains are stitched by location in the layout, so the RTL
 ties ``scan_out`` low and only the final netlist carries the chains.
 
@@ -346,7 +349,7 @@ ties ``scan_out`` low and only the final netlist carries the chains.
 
    * - Chains
      - Clock
-     - Flops a chain (clean-13)
+     - Flops a chain (clean-17)
      - Inversion from ``scan_in`` to ``scan_out``
    * - 0 to 5
      - ``clk``
@@ -372,7 +375,7 @@ A capture cycle (``test_mode`` high, ``scan_en`` low) has no constraint set of i
 own, so its timing is not signed off.
 
 The project's scan simulation shifted 2,007 cycles through all eight chains of the
-final netlist of clean-13 and passed in clean-13's ``make signoff``.
+final netlist of clean-17 and passed in clean-17's ``make signoff``.
 
 Timing constraints
 ------------------
@@ -437,7 +440,7 @@ The reset pins are timed as ordinary inputs of their own clocks. A
 ``set_max_delay`` on them would have to hold the outside delay as well, and half an
 ``hclk`` period is already longer than the 1 ns crossing limit.
 
-Sign-off counted 12 exceptions in the two modes in signoff-13, each with its reason.
+Sign-off counted 12 exceptions in the two modes in signoff-17rec, each with its reason.
 
 Timing of the handed-off layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -445,34 +448,36 @@ Timing of the handed-off layout
 .. list-table::
    :header-rows: 1
 
-   * - Check (signoff-13, slack check passed)
+   * - Check (signoff-17rec, slack check passed)
      - Worst slack
      - Path
    * - Functional setup, SS
-     - +4.4 ps
-     - ``u_sequencer.srch_in_energy[20]_reg`` to ``u_search.energy[886]_reg/D``
+     - +0.1 ps
+     - input ``chest_valid`` to ``u_ingest.chest_ready_reg/D``
    * - Functional hold, FF
-     - +6.0 ps
-     - ``u_ingest.snap_wr_data[227]_reg`` to
-       ``u_snapshot_store.g_sram[13].u_sram.u_macro/wd_in[99]``
+     - +5.1 ps
+     - input ``chest_data[245]`` to ``u_ingest.chest_pin_data[245]_reg/D``
    * - Output setup, SS
-     - +20.5 ps
-     - ``u_combiner.word_0[66]_reg`` to ``scan_out[5]``
+     - +6.1 ps
+     - ``lanes[0].u_lane/u_imag_tree.products[6].registered.operand_1[15]_reg`` to
+       ``scan_out[2]``
    * - Output hold, FF
-     - +46.8 ps
+     - +50.9 ps
      - ``u_ingest.wt_ready_reg`` to ``wt_ready``
    * - Shift setup, SS
-     - +363 ps
-     - ``u_cdc_bridge.host_addr[0]_reg`` to ``u_regfile.dbg_part_q[1]_reg``
+     - +346 ps
+     - ``u_cdc_bridge.host_addr[2]_reg`` to ``u_regfile.n4_q[3]_reg``
 
-The worst hold path ends at a memory, so its figure is an estimate (see below).
-Input hold is checked with a minimum delay of 0 from the mean clock arrival at the
-port registers, so your sources must not change before that edge. Hold at FF has
-6.0 ps of margin over the whole block. That margin is about the few picoseconds by
-which hold inside a block can read worse in the top's flat timing (both netlists
-with their parasitics) than in the block timed alone, so judge hold of paths inside
-and across this block in flat timing at FF, and not from the fast timing model
-alone. Flat timing of the block inside a chip has not been run here.
+The worst setup and hold paths both start at a port, so they hold as long as your
+drivers keep to the ``chest_*`` budget of 650 ps under Timing constraints; the setup
+path into ``chest_ready_reg`` has 0.1 ps to spare at SS. Input hold is checked with a minimum
+delay of 0 from the mean clock arrival at the port registers, so your sources must not
+change before that edge. Hold at FF has 5.1 ps of margin over the whole block. That
+margin is about the few picoseconds by which hold inside a block can read worse in the
+top's flat timing (both netlists with their parasitics) than in the block timed alone,
+so judge hold of paths inside and across this block in flat timing at FF, and not from
+the fast timing model alone. Flat timing of the block inside a chip has not been run
+here.
 
 Estimates
 ~~~~~~~~~
@@ -518,21 +523,22 @@ You need the tools of the ASAP7 machine, with the platform read in place from
 A stage is rebuilt only when its inputs change, so ``make signoff`` on a built tree
 runs only what is out of date. At a fixed thread count the flow repeats its layout
 exactly, which the rebuilt check of the committed models needs; the count was seen to
-repeat at 12, the default. clean-13 took 5 h 04 min for the whole ``make signoff`` at
-12 threads, with 78 minutes of detailed routing at a peak of 40.8 GB and an ECO route
-at a peak of 47.5 GB; with the ECO's route in a session of its own, the same ECO
-peaked at 41.4 GB (runs/eco-14.rst). Run nothing beside it on a 48 GB machine. Every sign-off run
+repeat at 12, the default. clean-17 took 3 h 36 min to the final database at 12
+threads, with 64 minutes of detailed routing at a peak of 39.6 GB and an ECO route in
+a session of its own at a peak of 41.0 GB, then 23 minutes of views and own checks;
+each sign-off run took about 100 minutes (runs/clean-17.rst, runs/signoff-17.rst). Run nothing beside it on a 48 GB machine. Every sign-off run
 empties its output folder first, so give each run its own ``--out`` folder. The last
 line of a run is its verdict, and only ``SIGNOFF PASS`` is signed off.
 
-signoff-13, inside clean-13's ``make signoff`` with the release bars, ended ``SIGNOFF
-PASS`` with the lock, the rebuilt views and the record compared and passed: release
-1.0, at commit a007272. signoff-12 before it ended ``SIGNOFF FAIL`` on the rebuilt
-check alone, against models committed from clean-10. The specification's 30 ps clock
-skew, which sign-off does not judge, is still open (93.8 ps at SS in clean-13), and the
-project's clock check makes ``make signoff`` end with a failing status after the
-``SIGNOFF PASS`` line, so release 1.0 passes sign-off under the release bars and is not
-signed off. A sign-off run needs
+In clean-17, ``make signoff RELEASE=1 RECORD=1`` built every stage, the views and the
+own checks, and the sign-off command then refused to write its record in a release
+run; the recipe now runs a record run (``build/signoff-record``) and then the release
+run. On clean-17's build the record run signoff-17rec ended ``SIGNOFF PASS`` with 29
+checks, and the release run signoff-17 had not ended when this was written. The specification's 30 ps
+clock skew, which sign-off does not judge, is still open (52.8 ps at SS in clean-17),
+and the project's clock check makes ``make signoff`` end with a failing status, so
+release 1.1 is not signed off. Release 1.0 (signoff-13, commit a007272) passed
+sign-off under the release bars and failed the same check at 93.8 ps. A sign-off run needs
 about 27 GB of memory in its routing check, so run one at a time on a 47 GB machine.
 signoff-9a, run beside signoff-9b, lost a routing tile to the kernel's out-of-memory
 killer.
@@ -583,16 +589,15 @@ corner as well. The model is timed from the functional constraints without their
 add about 25 ps to every arc. The timer sets the constraints' derates aside while it
 writes a model, so the memories' typical-only view is derated as in the constraints
 (0.90 early and 1.10 late) in two Liberty copies, read for early and late delays. In
-clean-13 both sessions report the memory's clock-to-output arc at 196.2 ps early and
-239.8 ps late. The 5% derate on cells and nets is left out of the models, so apply
+clean-17, as in clean-13, both sessions report the memory's clock-to-output arc at
+196.2 ps early and 239.8 ps late. The 5% derate on cells and nets is left out of the models, so apply
 your own derates to their arcs.
 
 The abstract and both timing models are also committed under ``views/``. Sign-off
 compares each committed copy with the one rebuilt in ``build/views`` (the
 ``[[rebuilt]]`` entries of ``signoff/shimmy_csi.toml``), so a rebuild that changes
 them fails that comparison. ``make views RECORD=1`` renews the committed copies, and
-without ``RECORD`` they are left alone. The committed timing models are those of
-clean-12, written again by ``make views RECORD=1`` byte-equal to the ones its ``make
-signoff`` built; its abstract came out equal to clean-9's and clean-10's. clean-13, a
-clean rebuild, wrote all three byte-equal again. A rebuild
-repeats them only when it repeats the layout (runs/clean-11.rst).
+without ``RECORD`` they are left alone. The committed abstract and timing models are
+those of clean-17, written by its ``make views RECORD=1`` step; the abstract is
+byte-equal to release 1.0's (clean-13), and both timing models changed with the new
+clock tree. A rebuild repeats them only when it repeats the layout (runs/clean-11.rst).

@@ -1,5 +1,5 @@
 clean-10: the clean rebuild with a hold ECO
-==========================================
+===========================================
 
 clean-10 is ``make signoff THREADS=12`` in a fresh clone of commit 4ce207b with an
 empty build folder and the locked limits visible to the lock check, alone on the

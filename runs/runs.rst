@@ -500,6 +500,24 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - not routed
      - not counted
      - not counted
+   * - clean-17 (commit b00466a, 12 threads, ``make signoff RELEASE=1 RECORD=1``; release 1.1)
+     - final database, views renewed, own checks (clock skew 52.8 ps at SS failed); sign-off refused ``--record`` with ``--release``
+     - 0.0 slow after the ECO (own extraction), -82.8 at global route
+     - 0.0
+     - +9.7 slow, +5.0 fast (own extraction); -9.1 fast at global route
+     - 0 gcells
+     - 0
+     - 3,706 hold buffers and 46 from the ECO
+     - 19,971.3 standard cells without taps (final area report)
+   * - signoff-17rec (clean-17's build, ``--record``, commit b00466a)
+     - SIGNOFF PASS, 29 checks; runs/signoff.csv written from clean-17
+     - +0.1 slow
+     - 0.0
+     - +9.7 slow, +9.3 typical, +5.1 fast
+     - none
+     - 0 router, 0 rule-deck violations
+     - 132,717 placed cells
+     - 19,971.3 cells
 
 Run records
 -----------
@@ -553,4 +571,6 @@ beside them.
 * `measure-15 <measure-15.rst>`_: release 1.0's clock arrivals by branch and level, its hold buffers by class, and leaf arrivals estimated against routed
 * `tree-15 <tree-15.rst>`_: the tree rebuilt above its leaves and balanced at global route, with place-15, place-15b, cts-15a, cts-15b, the balance runs, groute-15b, groute-15c and route-15c
 * `route-16 <route-16.rst>`_: why route-15c stalled (pins moved by the channel limit in the floorplan, dense cells beside the east port fences), the placement that keeps the pins, and place-16 to finish-16 with the balance runs, eco-16b and finish-16b
+* `clean-17 <clean-17.rst>`_: release 1.1, the clean ``make signoff`` of commit b00466a: stages, clock tree, hold buffers by class and own checks
+* `signoff-17 <signoff-17.rst>`_: the record run and the release run of release 1.1 on clean-17's build
 * `probe-17 <probe-17.rst>`_: clock nets routed in detail alone as the balance's estimate, against global route and the routed arrivals
