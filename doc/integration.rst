@@ -10,7 +10,7 @@ and registers themselves are described in Shimmy-CSI interface.
 
 The block's release 1.1 layout, and the one whose abstract and timing models are
 committed, is clean-17, a clean ``make signoff`` of commit b00466a, whose sign-off run
-with the release bars, signoff-17, had not ended when this was written (runs/clean-17.rst,
+with the release bars, signoff-17, ended ``SIGNOFF PASS`` with 30 checks (runs/clean-17.rst,
 runs/signoff-17.rst). Release 1.1 is not signed off: the project's clock check fails
 on the 30 ps clock skew (see Clocks). Figures in this guide come from clean-17 and
 signoff-17 unless another run is named. Release 1.1 keeps release 1.0's RTL,
@@ -526,7 +526,7 @@ exactly, which the rebuilt check of the committed models needs; the count was se
 repeat at 12, the default. clean-17 took 3 h 36 min to the final database at 12
 threads, with 64 minutes of detailed routing at a peak of 39.6 GB and an ECO route in
 a session of its own at a peak of 41.0 GB, then 23 minutes of views and own checks;
-each sign-off run took about 100 minutes (runs/clean-17.rst, runs/signoff-17.rst). Run nothing beside it on a 48 GB machine. Every sign-off run
+the record run took 103 minutes and the release run 88 (runs/clean-17.rst, runs/signoff-17.rst). Run nothing beside it on a 48 GB machine. Every sign-off run
 empties its output folder first, so give each run its own ``--out`` folder. The last
 line of a run is its verdict, and only ``SIGNOFF PASS`` is signed off.
 
@@ -534,7 +534,7 @@ In clean-17, ``make signoff RELEASE=1 RECORD=1`` built every stage, the views an
 own checks, and the sign-off command then refused to write its record in a release
 run; the recipe now runs a record run (``build/signoff-record``) and then the release
 run. On clean-17's build the record run signoff-17rec ended ``SIGNOFF PASS`` with 29
-checks, and the release run signoff-17 had not ended when this was written. The specification's 30 ps
+checks, and the release run signoff-17 ended ``SIGNOFF PASS`` with 30 checks. The specification's 30 ps
 clock skew, which sign-off does not judge, is still open (52.8 ps at SS in clean-17),
 and the project's clock check makes ``make signoff`` end with a failing status, so
 release 1.1 is not signed off. Release 1.0 (signoff-13, commit a007272) passed

@@ -518,6 +518,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 router, 0 rule-deck violations
      - 132,717 placed cells
      - 19,971.3 cells
+   * - signoff-17 (clean-17's build, release bars, commit b00466a; release 1.1)
+     - SIGNOFF PASS, 30 checks, lock, rebuilt and record compared; own clock check fails (not signed off)
+     - +0.1 slow
+     - 0.0
+     - +9.7 slow, +9.3 typical, +5.1 fast
+     - none
+     - 0 router, 0 rule-deck violations
+     - as signoff-17rec
+     - as signoff-17rec
 
 Run records
 -----------

@@ -115,4 +115,16 @@ the design.
 signoff-17
 ----------
 
-The release run had not ended when this record was written.
+It ran from 08:24 to 09:52 on 2026-12-27, alone on the machine, and ended::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 2282 s
+    PASS  routing      5 of 5 items passed, 5290 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS shimmy_csi: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its record check compared every figure with the runs/signoff.csv that signoff-17rec
+had written from the same build. Every figure of its report equals signoff-17rec's
+apart from the bench run time (61.6 s against 75.7 s), so the figures above stand for
+both runs.
