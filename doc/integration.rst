@@ -278,22 +278,22 @@ Resets
      - ``u_core_reset`` for the core, ``u_gate_reset`` for the clock-gate enables,
        and ``u_cdc_bridge.u_core_rst_sync``, which carries ``u_core_reset``'s second
        flop into ``hclk``
-     - 40 ns
+     - 40 ``clk`` cycles and 10 ``hclk`` cycles (40 ns at the target frequencies)
    * - ``hresetn``
      - ``hclk``
      - ``u_ahb_slave.u_reset_sync``
-     - 40 ns
+     - the same
 
 Both resets are active low and asynchronous at the pin. Each is synchronized by two
 flops of its own clock on assertion and on release, and the registers behind it
-reset synchronously. The 40 ns are 40 ``clk`` cycles and 10 ``hclk`` cycles, so both
-clocks must run while a reset is low.
+reset synchronously. The minimum low time is counted in cycles of both clocks, so
+both clocks must run while a reset is low.
 
 Power-up sequence
 ~~~~~~~~~~~~~~~~~
 
 1. Start ``clk`` and ``hclk`` with ``test_mode`` and ``scan_en`` low.
-2. Hold ``rst_n`` and ``hresetn`` low for at least 40 ns.
+2. Hold ``rst_n`` and ``hresetn`` low for at least the minimum low time.
 3. Release them in either order.
 4. Configure the block over AHB-Lite and set ``CTRL.RUN``. Until then
    ``chest_ready`` and ``wt_ready`` stay low.
@@ -301,7 +301,7 @@ Power-up sequence
 Reset in operation
 ~~~~~~~~~~~~~~~~~~
 
-You can apply either reset alone, for at least the same 40 ns.
+You can apply either reset alone, for at least the same minimum low time.
 
 * ``rst_n`` takes ``chest_ready``, ``wt_ready`` and ``rpt_valid`` low within three
   ``clk`` cycles. It reaches the ``hclk`` side of the bridge within 3 ``clk`` and

@@ -43,9 +43,13 @@ Clocks and resets
 
 Each reset is synchronized to its own clock on assertion and on release, by two
 flip-flops, so every register sees it on a clock edge. A reset must be held low for
-at least 40 ns, which is 40 ``clk`` cycles and 10 ``hclk`` cycles. This covers both
-synchronizers, the bridge handshake and every pipeline in the engine. The two resets
-may be applied alone or together, in any order.
+at least 40 ``clk`` cycles and 10 ``hclk`` cycles (40 ns at the target frequencies).
+This covers both synchronizers, the bridge handshake and every pipeline in the engine.
+The two resets may be applied alone or together, in any order.
+
+Either clock may run below its target frequency, at any phase, with ``hclk`` no faster
+than ``clk``. The wait-state counts under AHB-Lite slave are those at the target
+frequencies.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -69,14 +73,14 @@ Fabric reset (``hresetn``)
 * The AHB-Lite slave returns to idle. ``hreadyout`` is high and ``hresp`` OKAY from
   the moment ``hresetn`` falls, because both are gated by the pin itself rather than
   by the synchronized reset.
-* An access whose address phase falls after ``hresetn`` has risen, but before the
-  slave's synchronized reset has ended, is held with wait states until that reset
+* An access whose address phase is sampled at the first or second ``hclk`` edge after
+  ``hresetn`` rises is held with wait states until the slave's synchronized reset
   ends, and then ends with ERROR. It changes nothing.
 * An access abandoned by the reset is also abandoned on the core side, without any
   register change if it had not yet been performed. A debug read that was waiting is
   dropped, so the next read returns its own data.
-* ``irq`` is low while ``hresetn`` is low and until the synchronized fabric reset
-  ends.
+* ``irq`` is low while ``hresetn`` is low and until the second ``hclk`` edge after
+  ``hresetn`` rises. From then it again shows ``IRQ.DONE`` and ``CTRL.IRQ_EN``.
 * The engine, its registers and its reports are not affected.
 
 Channel estimates (west edge)
@@ -147,9 +151,9 @@ A weight set has N4 x 16 x rank words, in the order instance, subband, layer, wi
 the layer changing fastest. Word w of the set is stored at weight address w. The set
 is complete when the word with ``wt_last`` is accepted. ``wt_ready`` is then low
 until the engine has read its last weight for the report that uses the set. Each
-report uses exactly one set and waits for it. The word count is not checked. A set
-that is short leaves the later addresses at their previous values. A set longer
-than 256 words wraps to address 0.
+report uses exactly one set, and starts its store reads only when its weight set is
+complete. The word count is not checked. A set that is short leaves the later
+addresses at their previous values. A set longer than 256 words wraps to address 0.
 
 Weights may arrive before, during or after the snapshot words of their report.
 
@@ -175,9 +179,9 @@ Report (east edge)
      - out
      - High with the final word of a report.
 
-``rpt_data`` and ``rpt_last`` are stable while ``rpt_valid`` is high and
-``rpt_ready`` is low. ``rpt_ready`` may be held low for any time. The engine then
-stops when its output buffer is full.
+``rpt_valid`` stays high until its word is taken. ``rpt_data`` and ``rpt_last`` are
+stable while ``rpt_valid`` is high and ``rpt_ready`` is low. ``rpt_ready`` may be held
+low for any time. The engine then stops when its output buffer is full.
 
 AHB-Lite slave (south edge)
 ---------------------------
@@ -224,14 +228,14 @@ AHB-Lite slave (south edge)
 
 Every access crosses to the core clock, so each one takes wait states. A single
 register access takes four or five ``hclk`` cycles of wait states. An access that
-follows another directly takes about one more, while the previous handshake
-completes, and a ``DBG_DATA`` read also waits for the memory. An access ends with
-ERROR, and changes nothing, when it is a write with ``hsize`` other than 2, when the
-address is not in the table below, when the core is in reset, or in the cases given
-under the registers. A write with a wrong ``hsize`` ends with ERROR without crossing
-to the core. Reads of any size return the whole word. Writes to the read-only
-registers (``ID``, ``CAP``, ``STATUS`` and ``DBG_DATA``) are ignored and end with
-OKAY.
+follows another directly takes about one more, while the previous handshake completes,
+and a ``DBG_DATA`` read also waits for the memory. An access ends with ERROR, and
+changes nothing, when it is a write with ``hsize`` other than 2, when the address is
+not in the table below, when the core is in reset, or in the cases given under the
+registers. A write with a wrong ``hsize`` ends with ERROR at once, without wait states
+and without crossing to the core. Reads of any size return the whole word. Writes to
+the read-only registers (``ID``, ``CAP``, ``STATUS`` and ``DBG_DATA``) are ignored and
+end with OKAY.
 
 ``irq`` is ``IRQ.DONE`` and ``CTRL.IRQ_EN`` registered in the core and synchronized
 to ``hclk``, so it follows a change of either bit after one ``clk`` cycle and two or
@@ -289,12 +293,15 @@ Registers
      - 0
      - Data at ``DBG_ADDR``, read on each access.
 
+Bits outside the fields read as zero, and writes to them are ignored.
+
 Register fields
 ~~~~~~~~~~~~~~~
 
 ``CTRL.RUN``
-  When set, ``chest_ready`` and ``wt_ready`` may be high. When clear, both stay low
-  and no word is accepted. Cleared by the core reset.
+  When set, ``chest_ready`` and ``wt_ready`` are high except in the cases given on
+  this page. When clear, both stay low and no word is accepted. Cleared by the core
+  reset.
 
 ``CFG``
   N4 is the number of buffered instances, 1, 2, 4 or 8. LAYOUT selects the antenna
@@ -307,10 +314,11 @@ Register fields
   affects later reports.
 
 ``STATUS``
-  BUSY is set from the acceptance of a ``last`` word until the engine has sent the
-  report's final word. WEIGHTS_FULL is set while a complete weight set is held.
+  BUSY is set from the acceptance of a ``last`` word until the report's final word
+  is taken at the port. WEIGHTS_FULL is set from the acceptance of a set's ``wt_last``
+  word until the engine has read the set's last weight, when ``wt_ready`` may rise.
   PENDING is set while a second report waits for the first. REPORTS counts the
-  reports sent since the core reset, modulo 256.
+  reports whose final word was taken since the core reset, modulo 256.
 
 ``IRQ.DONE``
   Set when a report's final word is taken. Writing 1 clears it. If a report ends in
@@ -322,11 +330,15 @@ Debug window
 ``DBG_DATA`` reads 32 bits of one memory word while the engine is idle. Memory 0 is
 the weight store, 1 and 2 the low and high halves of the beam-domain store, 3 the
 scratch store, 4 and 5 the low and high halves of the coefficient cube. The part
-field selects bits 32p+31:32p of the 128-bit word. Memory 6 or 7 ends with ERROR.
+field selects bits 32p+31:32p of the 128-bit word. With memory 6 or 7 in
+``DBG_ADDR``, the ``DBG_DATA`` read ends with ERROR; the ``DBG_ADDR`` write itself ends
+with OKAY. A report writes only the words of its own N4, rank and L; other words are
+not defined by it.
 
 A read of ``DBG_DATA`` while ``STATUS.BUSY`` is set, or that is still waiting when a
 ``last`` word is accepted, ends with ERROR. If the memory answers in the same cycle
 as the ``last`` word is accepted, the read ends with OKAY and the data. A debug read
-of the weight store waits for any weight word being written in the same cycle, so it
-may take more wait states during weight ingest. The value returned is that after the
-write.
+of the weight store waits for any weight word being written in the same cycle. It
+waits while weight words are accepted in consecutive cycles, up to the length of the
+set (about 64 ``hclk`` cycles for 256 words at full rate). The value returned is that
+after the write.

@@ -79,8 +79,12 @@ and four lanes.
      - Doppler energies to the search unit, Qe read; then 16 delay energies, Mv read
      - about 100
    * - quantize and pack
-     - per layer: n coefficients to the search unit, K read; codes; fields to the packer
-     - about 1,000
+     - per layer: n = 2 L Mv Q coefficients to the search unit, K = min(K0, n) read; codes;
+       fields to the packer; about 13 cycles a coefficient searched and 55 a coefficient
+       kept (one 9-cycle product for the energy, two products and two 17-step divides for
+       the codes), counted from the quantizer's states
+     - 5,121 to the last field at Mv = 4, Q = 2, K0 = 32 (quantizer unit bench, case 0,
+       field ready held high); about 110 more for each step of K0 at rank 2
 
 ``chest_ready`` may rise again after the last snapshot read of the projection phase.
 A second report whose ``last`` has been accepted starts when the first has sent its

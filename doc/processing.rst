@@ -202,8 +202,10 @@ If p is zero the code is 0. Otherwise, with ax = abs(p.re) and ay = abs(p.im):
    8 + kq when p.re < 0 and p.im < 0, and (16 - kq) mod 16 when p.re >= 0 and
    p.im < 0.
 
-13036 and 43790 are tan(11.25 degrees) and tan(33.75 degrees) times 65536, so the
-code is the nearest multiple of 22.5 degrees.
+13036 and 43790 are tan(11.25 degrees) and tan(33.75 degrees) times 65536 (13035.92
+and 43789.76), rounded to integers, so the code is the nearest multiple of 22.5
+degrees except where u / v is in [0.1989124, 0.1989136) or [0.6681786, 0.6681824),
+less than 4 x 10^-6 above a tangent, where s is one less than for the nearest multiple.
 
 Report layout
 -------------

@@ -51,8 +51,8 @@ Targets
      - 1.6 ns against ``hclk``
    * - report time
      - 80,000 cycles per buffered instance at four lanes, scaled by 4 / LANES, from
-       the acceptance of the ``last`` word to the acceptance of the word with
-       ``rpt_last``
+       the acceptance of the ``last`` word, or of the set's ``wt_last`` word if that
+       comes later, to the acceptance of the word with ``rpt_last``
    * - outline
      - rectangle, height to width 3:2, long edges west and east, 53% starting
        utilization counting macros and cells
@@ -115,12 +115,13 @@ logic without a flop in between.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Both resets must be held low for at least 40 ns. The core reset reaches the core
+Both resets must be held low for at least 40 ``clk`` cycles and 10 ``hclk`` cycles
+(40 ns at the target frequencies). The core reset reaches the core
 registers after at most 3 ``clk`` cycles and then clears every pipeline in one cycle,
 the six lane stages included. It reaches the ``hclk`` side of the bridge through a
 two-flop synchronizer after at most 3 ``clk`` plus 3 ``hclk`` cycles (15 ns), and the
-slave then ends a pending access with ERROR within two more ``hclk`` cycles. 40 ns
-is 10 ``hclk`` cycles and leaves the rest as margin for the bridge to see both sides
+slave then ends a pending access with ERROR within two more ``hclk`` cycles. The
+10 ``hclk`` cycles leave the rest as margin for the bridge to see both sides
 idle. The same length serves the fabric reset.
 
 Timing budget
@@ -152,11 +153,13 @@ height when the core is at least 340 um tall (arrangement A), with 16 um channel
 between the column pairs and the bank select along them. The beam buffer and the
 coefficient cube stand as two columns of three in the north-east corner, with the
 quantizer and packer south of them at the report pins. The lanes, read register,
-sequencer, combiner and search unit fill the centre. The AHB slave, bridge and
-register file stand at the south centre with the clock and reset pins. For a shorter
-core, arrangement B places eight columns of three macros along the north edge and the
-logic in a band along the south. No macro is rotated, and channels are at least 16 um
-wide because shorter rows get no tap cells. The implementation guide
+sequencer, combiner and search unit fill the centre. The AHB-Lite, ``hclk`` and reset
+pins stand on the south edge between x = 181.9 and 226.4 um, and the AHB slave, bridge
+and register file are left to the placer. The core clock pin ``clk`` stands on the
+south edge at x = 39.1 um, in the channel between the first two store columns. For a
+shorter core, arrangement B places eight columns of three macros along the north edge
+and the logic in a band along the south. No macro is rotated, and channels are at
+least 16 um wide because shorter rows get no tap cells. The implementation guide
 (doc/implementation.rst) gives the outline of the current netlist.
 
 Power grid
@@ -170,10 +173,10 @@ each rail, with 3 mW for each of the 22 macros (66 mW) and about 50 mW of logic.
 Clock tree
 ----------
 
-The core clock enters at the south centre. The tree is balanced over the flops and
-the 22 macro clock pins together. Targets at every corner are skew under 30 ps, port
-registers within 30 ps of the mean arrival and insertion delay about 300 ps. Clock
-gates stop the lanes, the combiner and the search unit when idle.
+The core clock enters on the south edge at x = 39.1 um. The tree is balanced over the
+flops and the 22 macro clock pins together. Targets at every corner are skew under 30
+ps, port registers within 30 ps of the mean arrival and insertion delay about 300 ps.
+Clock gates stop the lanes, the combiner and the search unit when idle.
 
 Scan
 ----

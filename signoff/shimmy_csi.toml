@@ -88,7 +88,7 @@ reason = "test_mode bypasses the reset synchronizers during scan shift"
 [[coverage.exclude]]
 module = "csi_quantizer"
 text = ["default: begin"]
-reason = "state holds one of the 23 codes S_IDLE to S_DRAIN, and no input leads to codes 23 to 31"
+reason = "state holds one of the 24 codes S_IDLE to S_LIST_END, and no input leads to codes 24 to 31"
 
 [[coverage.exclude]]
 module = "csi_sequencer"
