@@ -1,7 +1,8 @@
 Shimmy-CSI runs
 ===============
 
-Every run below was made on this machine with the flow of the commit it names.
+Every run below was made on a machine of the project's kind (15 cores, 48 GiB) with the
+flow of the commit it names; rebuild-18 ran on a new one.
 Figures that rest on the macros' typical-only timing view are estimates.
 
 .. list-table::
@@ -527,6 +528,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 0 router, 0 rule-deck violations
      - as signoff-17rec
      - as signoff-17rec
+   * - rebuild-18 (commit d606b27, flow of b00466a, 12 threads, new machine)
+     - detailed route, stopped in it after two iterations; synthesis, placement and tree byte-equal to clean-17's, global-route repair not
+     - -81.1 slow at global route
+     - -5.6 at global route
+     - +10.7 slow, -9.1 fast at global route
+     - 0 gcells
+     - 7,187 router violations after the second iteration; not finished
+     - 3,705 hold buffers
+     - not counted
 
 Run records
 -----------
@@ -583,3 +593,4 @@ beside them.
 * `clean-17 <clean-17.rst>`_: release 1.1, the clean ``make signoff`` of commit b00466a: stages, clock tree, hold buffers by class and own checks
 * `signoff-17 <signoff-17.rst>`_: the record run and the release run of release 1.1 on clean-17's build
 * `probe-17 <probe-17.rst>`_: clock nets routed in detail alone as the balance's estimate, against global route and the routed arrivals
+* `rebuild-18 <rebuild-18.rst>`_: the release 1.1 flow on a new machine, which repeats the layout up to the tree and not at global route
