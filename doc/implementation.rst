@@ -60,9 +60,9 @@ At a fixed thread count the flow repeats exactly: two runs of the placement, tre
 clock-balance and global-route stages at 12 threads from one power-grid database wrote
 byte-equal databases (runs/clean-11.rst), and the clean rebuilds clean-12 and clean-13
 wrote byte-equal files at every stage, detailed routing, the ECO stage and the
-hand-off views included (runs/clean-13.rst). That was on one machine: a rebuild on a
-new machine repeated synthesis, placement and the tree byte for byte, but not the
-global-route repair (runs/rebuild-18.rst). Other thread counts were not tried; the
+hand-off views included (runs/clean-13.rst). That was on one machine: two rebuilds on
+new machines repeated synthesis, placement and the tree byte for byte, but not the
+global-route repair, nor each other's (runs/rebuild-18.rst, runs/rebuild-19.rst). Other thread counts were not tried; the
 make files default to 12. The stages' input stamps do not hold the thread count, so a
 build folder made at another count is taken as up to date at 12: start such a rebuild
 from an empty build folder. Scripts that order database objects sort them

@@ -523,8 +523,8 @@ You need the tools of the ASAP7 machine, with the platform read in place from
 A stage is rebuilt only when its inputs change, so ``make signoff`` on a built tree
 runs only what is out of date. At a fixed thread count the flow repeats its layout
 exactly, which the rebuilt check of the committed models needs; the count was seen to
-repeat at 12, the default, on one machine, and a rebuild on a new machine diverged at
-global route (runs/rebuild-18.rst). clean-17 took 3 h 36 min to the final database at 12
+repeat at 12, the default, on one machine, and two rebuilds on new machines diverged at
+global route (runs/rebuild-18.rst, runs/rebuild-19.rst). clean-17 took 3 h 36 min to the final database at 12
 threads, with 64 minutes of detailed routing at a peak of 39.6 GB and an ECO route in
 a session of its own at a peak of 41.0 GB, then 23 minutes of views and own checks;
 the record run took 103 minutes and the release run 88 (runs/clean-17.rst, runs/signoff-17.rst). Run nothing beside it on a 48 GB machine. Every sign-off run

@@ -91,7 +91,7 @@ export BALANCE_ROUNDS BALANCE_TOLERANCE BALANCE_DELAY_BUFFER BALANCE_SIZES BALAN
 export GROUTE_SLEW_MARGIN HOLD_CELLS CTS_FANOUT CTS_MEMORY_FANOUT CTS_HEAD_FANOUT CTS_GROUP_SPAN CTS_HEAD_BUFFER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CLOCK_TREE_LAYERS CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE LEAF_REACH PORT_CLOCK_OFF PORT_LEAF_ADD GROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT CLOCK_SLEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_MODE FINISH_FROM
 
-.PHONY: cts balance groute route finish eco views check-clocks check-clock-slew check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
+.PHONY: cts balance groute route finish eco clock-vt views check-clocks check-clock-slew check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
 
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
@@ -173,6 +173,24 @@ $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	fi
 	@grep -h "^eco:" $(BUILD)/logs/7_eco.log; cat $(BUILD)/eco/before.rpt
 eco: $(ECO_OUT)
+
+# Probe: clock balance by threshold-voltage swaps on the routed database (flow/scripts/clock_vt.tcl), with the own
+# clock check before and after on the same extracted parasitics. Not part of the flow to sign-off.
+CLOCK_VT_BAND   ?= 0.5
+CLOCK_VT_ROUNDS ?= 8
+CLOCK_VT_DIR    := $(BUILD)/clockvt
+clock-vt: $(ROUTE_OUT)
+	@rm -rf $(CLOCK_VT_DIR) && mkdir -p $(CLOCK_VT_DIR)/before $(CLOCK_VT_DIR)/after $(BUILD)/logs
+	STAGE_DIR=$(CLOCK_VT_DIR) EXTRACT_FROM=route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/clock_vt_extract.log 2>&1 \
+	    || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/clock_vt_extract.log | tail -20; exit 1; }
+	STAGE_DIR=$(CLOCK_VT_DIR) CLOCK_VT_FROM=route CLOCK_VT_SPEF=$(CLOCK_VT_DIR)/route.spef CLOCK_VT_BAND=$(CLOCK_VT_BAND) \
+	    CLOCK_VT_ROUNDS=$(CLOCK_VT_ROUNDS) $(OPENROAD) $(SCRIPTS)/clock_vt.tcl > $(BUILD)/logs/clock_vt.log 2>&1 \
+	    || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/clock_vt.log | tail -20; exit 1; }
+	@grep -h "^clock_vt:" $(BUILD)/logs/clock_vt.log
+	-STAGE_DIR=$(CLOCK_VT_DIR)/before DB=$(ROUTE_OUT) SPEF=$(CLOCK_VT_DIR)/route.spef $(OPENROAD) $(CHECKS)/clock_report.tcl \
+	    > $(BUILD)/logs/clock_vt_before.log 2>&1; grep -h "^clock_report:" $(BUILD)/logs/clock_vt_before.log
+	-STAGE_DIR=$(CLOCK_VT_DIR)/after DB=$(CLOCK_VT_DIR)/$(DESIGN).odb SPEF=$(CLOCK_VT_DIR)/route.spef $(OPENROAD) $(CHECKS)/clock_report.tcl \
+	    > $(BUILD)/logs/clock_vt_after.log 2>&1; grep -h "^clock_report:" $(BUILD)/logs/clock_vt_after.log
 
 # Extraction, final reports, GDS and picture
 FINAL_OUT := $(BUILD)/final/$(DESIGN).odb

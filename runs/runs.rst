@@ -2,7 +2,7 @@ Shimmy-CSI runs
 ===============
 
 Every run below was made on a machine of the project's kind (15 cores, 48 GiB) with the
-flow of the commit it names; rebuild-18 ran on a new one.
+flow of the commit it names; rebuild-18 and rebuild-19 ran on new ones.
 Figures that rest on the macros' typical-only timing view are estimates.
 
 .. list-table::
@@ -537,6 +537,15 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 7,187 router violations after the second iteration; not finished
      - 3,705 hold buffers
      - not counted
+   * - rebuild-19 (commit bf1b47f, flow of b00466a, 12 threads, new machine)
+     - global route, then detailed route and the clock-vt probe; synthesis, placement and tree byte-equal to clean-17's, global-route repair not, nor equal to rebuild-18's
+     - -80.8 slow at global route
+     - -5.9 at global route
+     - +10.7 slow, -9.9 fast at global route
+     - 0 gcells
+     - see the record
+     - 3,710 hold buffers
+     - not counted
 
 Run records
 -----------
@@ -594,3 +603,4 @@ beside them.
 * `signoff-17 <signoff-17.rst>`_: the record run and the release run of release 1.1 on clean-17's build
 * `probe-17 <probe-17.rst>`_: clock nets routed in detail alone as the balance's estimate, against global route and the routed arrivals
 * `rebuild-18 <rebuild-18.rst>`_: the release 1.1 flow on a new machine, which repeats the layout up to the tree and not at global route
+* `rebuild-19 <rebuild-19.rst>`_: global route again on a new machine, unlike both earlier runs, and a clock balance by threshold-voltage swaps on the routed database
