@@ -538,12 +538,12 @@ Figures that rest on the macros' typical-only timing view are estimates.
      - 3,705 hold buffers
      - not counted
    * - rebuild-19 (commit bf1b47f, flow of b00466a, 12 threads, new machine)
-     - global route, then detailed route and the clock-vt probe; synthesis, placement and tree byte-equal to clean-17's, global-route repair not, nor equal to rebuild-18's
-     - -80.8 slow at global route
+     - detailed route and the clock-vt probe, no ECO; synthesis, placement and tree byte-equal to clean-17's, global-route repair not, nor equal to rebuild-18's; probe skew 51.8/42.1/41.4 to 24.0/27.5/33.2 ps at SS/TT/FF
+     - -80.8 slow at global route, -92.2 routed
      - -5.9 at global route
-     - +10.7 slow, -9.9 fast at global route
+     - +10.7 slow, -9.9 fast at global route, -3.3 fast routed
      - 0 gcells
-     - see the record
+     - 0 router violations
      - 3,710 hold buffers
      - not counted
 

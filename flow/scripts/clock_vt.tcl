@@ -4,8 +4,10 @@
 # parasitics extracted from the routed database in a session of its own, and steps one threshold voltage faster
 # (R to L to SL) the highest tree buffers whose every clock pin arrives later than the middle of the spread by
 # CLOCK_VT_BAND of its half, and one slower (SL to L to R) those whose every pin arrives as much earlier. A round
-# that widens the spread or raises the mean distance from the middle is taken back, and the band then narrows
-# by half toward the ends; CLOCK_VT_ROUNDS rounds at most.
+# that does not narrow the spread is taken back, and the band then narrows by half toward the ends;
+# CLOCK_VT_ROUNDS rounds at most. A round is not judged by the pins' mean distance from the middle, since the
+# middle moves with the round: on rebuild-19's routed database that rule took back a first round that narrowed
+# the spread from 57.5 to 42.1 ps at SS, for a mean distance of 6.58 against 6.51 ps.
 
 source [file dirname [info script]]/common.tcl
 
@@ -195,7 +197,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set next [measure]
     set line [format "round %d: band %.3f, %d buffers faster, %d slower, %s" $round $band $faster \
         [expr {[llength $chosen] - $faster}] [describe $next]]
-    if {[dict get $next skew] > [dict get $figures skew] || [dict get $next distance] >= [dict get $figures distance]} {
+    if {[dict get $next skew] >= [dict get $figures skew]} {
         foreach entry $undo {
             lassign $entry inst master
             $inst swapMaster $master
