@@ -153,9 +153,10 @@ height when the core is at least 340 um tall (arrangement A), with 16 um channel
 between the column pairs and the bank select along them. The beam buffer and the
 coefficient cube stand as two columns of three in the north-east corner, with the
 quantizer and packer south of them at the report pins. The lanes, read register,
-sequencer, combiner and search unit fill the centre. The AHB-Lite, ``hclk`` and reset
-pins stand on the south edge between x = 181.9 and 226.4 um, and the AHB slave, bridge
-and register file are left to the placer. The core clock pin ``clk`` stands on the
+sequencer, combiner and search unit fill the centre. The AHB-Lite pins that are read,
+``hclk`` and the reset pins stand on the south edge between x = 181.9 and 226.4 um, and
+the 16 unread inputs in the south-west corner. The AHB slave, bridge and register file
+are left to the placer. The core clock pin ``clk`` stands on the
 south edge at x = 39.1 um, in the channel between the first two store columns. For a
 shorter core, arrangement B places eight columns of three macros along the north edge
 and the logic in a band along the south. No macro is rotated, and channels are at
@@ -173,8 +174,7 @@ each rail, with 3 mW for each of the 22 macros (66 mW) and about 50 mW of logic.
 Clock tree
 ----------
 
-The core clock enters on the south edge at x = 39.1 um. The tree is balanced over the
-flops and the 22 macro clock pins together. Targets at every corner are skew under 30
+The tree is balanced over the flops and the 22 macro clock pins together. Targets at every corner are skew under 30
 ps, port registers within 30 ps of the mean arrival and insertion delay about 300 ps.
 Clock gates stop the lanes, the combiner and the search unit when idle.
 
