@@ -86,10 +86,16 @@ ECO_SLEW_TARGET := 300
 ECO_MODE        ?= vt
 # The finish stage reads the ECO's database
 FINISH_FROM     ?= eco
+# The ECO reads the clock-vt stage's database; route skips that stage
+ECO_FROM        ?= clockvt
+# Clock balance on the routed database: the band that a buffer's clock pins must lie beyond, as a share of half
+# the spread, and the most rounds
+CLOCK_VT_BAND   := 0.5
+CLOCK_VT_ROUNDS := 16
 
 export BALANCE_ROUNDS BALANCE_TOLERANCE BALANCE_DELAY_BUFFER BALANCE_SIZES BALANCE_LATE_WEIGHT BALANCE_RAISE
 export GROUTE_SLEW_MARGIN HOLD_CELLS CTS_FANOUT CTS_MEMORY_FANOUT CTS_HEAD_FANOUT CTS_GROUP_SPAN CTS_HEAD_BUFFER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CLOCK_TREE_LAYERS CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE LEAF_REACH PORT_CLOCK_OFF PORT_LEAF_ADD GROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
-export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT CLOCK_SLEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_MODE FINISH_FROM
+export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT CLOCK_SLEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_MODE FINISH_FROM ECO_FROM CLOCK_VT_BAND CLOCK_VT_ROUNDS
 
 .PHONY: cts balance groute route finish eco clock-vt views check-clocks check-clock-slew check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
 
@@ -136,15 +142,35 @@ $(ROUTE_OUT): $(BUILD)/route/inputs.md5
 	@grep -h "^route:" $(BUILD)/logs/7_route.log
 route: $(ROUTE_OUT)
 
-# Timing ECO on the routed database: extraction in a session of its own, then repair and an incremental route
+# Clock balance by threshold-voltage swaps on the routed database (flow/scripts/clock_vt.tcl): extraction in a
+# session of its own, then rounds of swaps judged by the own clock check's latency at SS, FF and TT
+CLOCK_VT_OUT := $(BUILD)/clockvt/$(DESIGN).odb
+$(BUILD)/clockvt/inputs.md5: $(ROUTE_OUT) FORCE
+	$(call stamp,clockvt,$(SCRIPTS)/clock_vt.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(CLOCK_VT_BAND) $(CLOCK_VT_ROUNDS))
+$(CLOCK_VT_OUT): $(BUILD)/clockvt/inputs.md5
+	rm -f $@ $(BUILD)/clockvt/route.spef
+	STAGE_DIR=$(BUILD)/clockvt EXTRACT_FROM=route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/7_clock_vt_extract.log 2>&1 \
+	    || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_clock_vt_extract.log | tail -20; exit 1; }
+	STAGE_DIR=$(BUILD)/clockvt CLOCK_VT_FROM=route CLOCK_VT_SPEF=$(BUILD)/clockvt/route.spef $(OPENROAD) $(SCRIPTS)/clock_vt.tcl \
+	    > $(BUILD)/logs/7_clock_vt.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_clock_vt.log | tail -20; exit 1; }
+	test -s $@
+	@grep -h "^clock_vt:" $(BUILD)/logs/7_clock_vt.log
+clock-vt: $(CLOCK_VT_OUT)
+
+# Timing ECO on the routed database: repair and an incremental route. From the clock-vt stage it reads that stage's
+# parasitics, which its swaps leave valid since no wire moved; from the route stage it extracts them in a session of
+# its own.
 ECO_OUT := $(BUILD)/eco/$(DESIGN).odb
-$(BUILD)/eco/inputs.md5: $(ROUTE_OUT) FORCE
-	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_detail.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ROUTE_OUT) $(SDC_FUNC),$(ECO_SPEF_DIR) $(ECO_MODE) $(SETUP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_SETUP_ROOM) $(ECO_SLEW_TARGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_TREE_LAYERS) $(FILL_CELLS))
+$(BUILD)/eco/inputs.md5: $(BUILD)/$(ECO_FROM)/$(DESIGN).odb FORCE
+	$(call stamp,eco,$(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_detail.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(BUILD)/$(ECO_FROM)/$(DESIGN).odb $(SDC_FUNC),$(ECO_FROM) $(ECO_SPEF_DIR) $(ECO_MODE) $(SETUP_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_SETUP_ROOM) $(ECO_SLEW_TARGET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_TREE_LAYERS) $(FILL_CELLS))
 $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	rm -f $@ $(BUILD)/eco/route.spef
-	if [ -z "$(ECO_SPEF_DIR)" ]; then \
+	if [ -n "$(ECO_SPEF_DIR)" ]; then :; \
+	elif [ "$(ECO_FROM)" = route ]; then \
 	    STAGE_DIR=$(BUILD)/eco EXTRACT_FROM=route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/7_extract.log 2>&1 \
 	        || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_extract.log | tail -20; exit 1; }; \
+	else \
+	    cp $(BUILD)/$(ECO_FROM)/route.spef $(BUILD)/eco/route.spef; \
 	fi
 	STAGE_DIR=$(BUILD)/eco $(OPENROAD) $(SCRIPTS)/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco.log | tail -20; exit 1; }
 	test -s $@
@@ -173,24 +199,6 @@ $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	fi
 	@grep -h "^eco:" $(BUILD)/logs/7_eco.log; cat $(BUILD)/eco/before.rpt
 eco: $(ECO_OUT)
-
-# Probe: clock balance by threshold-voltage swaps on the routed database (flow/scripts/clock_vt.tcl), with the own
-# clock check before and after on the same extracted parasitics. Not part of the flow to sign-off.
-CLOCK_VT_BAND   ?= 0.5
-CLOCK_VT_ROUNDS ?= 8
-CLOCK_VT_DIR    := $(BUILD)/clockvt
-clock-vt: $(ROUTE_OUT)
-	@rm -rf $(CLOCK_VT_DIR) && mkdir -p $(CLOCK_VT_DIR)/before $(CLOCK_VT_DIR)/after $(BUILD)/logs
-	STAGE_DIR=$(CLOCK_VT_DIR) EXTRACT_FROM=route $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/clock_vt_extract.log 2>&1 \
-	    || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/clock_vt_extract.log | tail -20; exit 1; }
-	STAGE_DIR=$(CLOCK_VT_DIR) CLOCK_VT_FROM=route CLOCK_VT_SPEF=$(CLOCK_VT_DIR)/route.spef CLOCK_VT_BAND=$(CLOCK_VT_BAND) \
-	    CLOCK_VT_ROUNDS=$(CLOCK_VT_ROUNDS) $(OPENROAD) $(SCRIPTS)/clock_vt.tcl > $(BUILD)/logs/clock_vt.log 2>&1 \
-	    || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/clock_vt.log | tail -20; exit 1; }
-	@grep -h "^clock_vt:" $(BUILD)/logs/clock_vt.log
-	-STAGE_DIR=$(CLOCK_VT_DIR)/before DB=$(ROUTE_OUT) SPEF=$(CLOCK_VT_DIR)/route.spef $(OPENROAD) $(CHECKS)/clock_report.tcl \
-	    > $(BUILD)/logs/clock_vt_before.log 2>&1; grep -h "^clock_report:" $(BUILD)/logs/clock_vt_before.log
-	-STAGE_DIR=$(CLOCK_VT_DIR)/after DB=$(CLOCK_VT_DIR)/$(DESIGN).odb SPEF=$(CLOCK_VT_DIR)/route.spef $(OPENROAD) $(CHECKS)/clock_report.tcl \
-	    > $(BUILD)/logs/clock_vt_after.log 2>&1; grep -h "^clock_report:" $(BUILD)/logs/clock_vt_after.log
 
 # Extraction, final reports, GDS and picture
 FINAL_OUT := $(BUILD)/final/$(DESIGN).odb

@@ -1,13 +1,16 @@
 # Shimmy-CSI clock balance by threshold-voltage swaps on the routed database
 # A clock buffer swapped for its twin of another threshold voltage keeps its outline and pins, so no wire moves
-# and the routed parasitics stay valid. Each round reads the arrival of every clock pin of clk at SS, with the
-# parasitics extracted from the routed database in a session of its own, and steps one threshold voltage faster
-# (R to L to SL) the highest tree buffers whose every clock pin arrives later than the middle of the spread by
-# CLOCK_VT_BAND of its half, and one slower (SL to L to R) those whose every pin arrives as much earlier. A round
-# that does not narrow the spread is taken back, and the band then narrows by half toward the ends;
-# CLOCK_VT_ROUNDS rounds at most. A round is not judged by the pins' mean distance from the middle, since the
-# middle moves with the round: on rebuild-19's routed database that rule took back a first round that narrowed
-# the spread from 57.5 to 42.1 ps at SS, for a mean distance of 6.58 against 6.51 ps.
+# and the routed parasitics stay valid. Each round reads the latency of every clock pin of clk at SS, FF and TT, as
+# the own clock check measures it, with the parasitics extracted from the routed database in a session of its own.
+# At the corner with the widest spread it steps one threshold voltage faster (R to L to SL) the highest tree buffers
+# whose every clock pin arrives later than the middle of that spread by CLOCK_VT_BAND of its half, and one slower
+# (SL to L to R) those whose every pin arrives as much earlier; a buffer is left alone when one of its pins lies on
+# the other side of that band at another corner. A round that does not narrow the widest of the three spreads is
+# taken back, and the band then narrows by half toward the ends. When the band finds no buffer, later rounds take
+# the highest buffers above a pin within a share of the widest spread from either end (a quarter, halved when a
+# round is taken back) whose pins all lie in that end's half at every corner; CLOCK_VT_ROUNDS rounds at most. Judged at SS
+# alone, on rebuild-19's routed database, the swaps took the spread from 57.5 to 25.3 ps at SS but left 33.2 ps at
+# FF by the own clock check, since a threshold-voltage step changes a buffer's delay by another share at FF.
 
 source [file dirname [info script]]/common.tcl
 
@@ -16,13 +19,33 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start}] s"
 }
 
-read_stage $::env(CLOCK_VT_FROM)
-source $::env(RC_TCL)
-set block [ord::get_db_block]
-
+# The stage's database with the three corners of the own clock check; the flow's other stages read two
 set spef $::env(CLOCK_VT_SPEF)
 require {[file exists $spef]} "$spef is missing"
-foreach corner {slow fast} {
+read_db build/flow/$::env(CLOCK_VT_FROM)/$::design.odb
+foreach lef $::env(REPAIR_LEFS) {
+    set library [file rootname [file tail $lef]]
+    if {[[ord::get_db] findLib $library] eq "NULL"} {
+        read_lef -library $lef
+    }
+}
+source $::env(PLATFORM)/liberty_suppressions.tcl
+suppress_message STA 1111
+set corner_libs [dict create \
+    slow [concat $::env(SLOW_LIBS) $::env(REPAIR_SLOW_LIBS)] \
+    fast [concat $::env(FAST_LIBS) $::env(REPAIR_FAST_LIBS)] \
+    typical [concat $::env(TYPICAL_LIBS) $::env(REPAIR_TYPICAL_LIBS)]]
+set corners [dict keys $corner_libs]
+define_corners {*}$corners
+dict for {corner libs} $corner_libs {
+    require {[llength $libs] > 0} "no $corner libraries given"
+    foreach lib [concat $libs $::env(MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
+}
+source $::env(RC_TCL)
+set block [ord::get_db_block]
+foreach corner $corners {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
@@ -32,10 +55,16 @@ set band $::env(CLOCK_VT_BAND)
 set rounds $::env(CLOCK_VT_ROUNDS)
 require {$band > 0 && $band < 1} "CLOCK_VT_BAND $band is not between 0 and 1"
 
-# The clock pins of clk: flops and memories
+# The clock pins of clk that the own clock check counts: flops and memories, not clock gates
 set sinks {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    lappend sinks [sta::sta_to_db_pin $pin]
+set sink_name [dict create]
+dict for {clock pins} [::clock_arrival::latencies {}] {
+    if {$clock ne "clk"} continue
+    dict for {pin times} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend sinks $iterm
+        dict set sink_name $iterm [get_full_name $pin]
+    }
 }
 require {[llength $sinks] > 0} "clk reaches no register clock pin"
 
@@ -108,53 +137,127 @@ proc twin {inst step} {
     return $master
 }
 
-# Arrival of every clock pin at SS, and the worst slacks, in the libraries' unit, ps
+# Latency of every clock pin of clk at each corner, as the own clock check measures it, and the worst slacks, in ps
 proc measure {} {
+    set latencies [::clock_arrival::latencies {}]
+    require {[dict exists $latencies clk]} "no clock pin latency of clk"
+    set found [dict create]
+    dict for {pin times} [dict get $latencies clk] {
+        dict set found [get_full_name $pin] $times
+    }
     set ::arrival [dict create]
-    foreach iterm $::sinks {
-        set time [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-        require {$time ne ""} "[$iterm getName]: no clock arrival"
-        dict set ::arrival $iterm $time
+    set figures [dict create]
+    foreach corner $::corners {
+        set times {}
+        foreach iterm $::sinks {
+            set name [dict get $::sink_name $iterm]
+            require {[dict exists $found $name] && [dict exists [dict get $found $name] $corner]} \
+                "$name: no clock latency at $corner"
+            set time [expr {[dict get $found $name $corner] * 1e12}]
+            dict set ::arrival $corner $iterm $time
+            lappend times $time
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        dict set figures $corner [dict create low $low high $high skew [expr {$high - $low}] \
+            mid [expr {($low + $high) / 2.0}]]
     }
-    set times [dict values $::arrival]
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    set mid [expr {($low + $high) / 2.0}]
-    set distance 0.0
-    foreach time $times {
-        set distance [expr {$distance + abs($time - $mid)}]
+    set widest [lindex $::corners 0]
+    foreach corner $::corners {
+        if {[dict get $figures $corner skew] > [dict get $figures $widest skew]} {
+            set widest $corner
+        }
     }
-    return [dict create low $low high $high skew [expr {$high - $low}] mid $mid \
-        distance [expr {$distance / [llength $times]}] setup [sta::worst_slack -max -scene slow] \
-        hold [sta::worst_slack -min -scene fast]]
+    dict set figures widest $widest
+    dict set figures skew [dict get $figures $widest skew]
+    dict set figures setup [sta::worst_slack -max -scene slow]
+    dict set figures hold [sta::worst_slack -min -scene fast]
+    return $figures
 }
 proc describe {figures} {
-    return [format "skew %.1f ps (%.1f to %.1f), mean distance from the middle %.2f ps, setup SS %.1f ps, hold FF %.1f ps" \
-        [dict get $figures skew] [dict get $figures low] [dict get $figures high] [dict get $figures distance] \
-        [dict get $figures setup] [dict get $figures hold]]
+    set text ""
+    foreach corner $::corners {
+        append text [format "%s %.1f ps (%.1f to %.1f), " $corner [dict get $figures $corner skew] \
+            [dict get $figures $corner low] [dict get $figures $corner high]]
+    }
+    return [format "skew %sworst setup SS %.1f ps, hold FF %.1f ps" $text [dict get $figures setup] \
+        [dict get $figures hold]]
 }
 
 # The highest buffers whose clock pins all lie beyond the band, with a twin in the needed direction
+# At the widest corner; a buffer with a pin beyond the band on the other side at another corner is left alone
 proc choose {figures band} {
-    set half [expr {[dict get $figures skew] / 2.0 * $band}]
-    set late [expr {[dict get $figures mid] + $half}]
-    set early [expr {[dict get $figures mid] - $half}]
+    set late [dict create]
+    set early [dict create]
+    foreach corner $::corners {
+        set half [expr {[dict get $figures $corner skew] / 2.0 * $band}]
+        dict set late $corner [expr {[dict get $figures $corner mid] + $half}]
+        dict set early $corner [expr {[dict get $figures $corner mid] - $half}]
+    }
+    set widest [dict get $figures widest]
     set wanted [dict create]
     dict for {inst pins} $::below {
-        set times [lmap iterm $pins {dict get $::arrival $iterm}]
-        if {[tcl::mathfunc::min {*}$times] > $late} {
-            set step -1
-        } elseif {[tcl::mathfunc::max {*}$times] < $early} {
-            set step 1
-        } else {
-            continue
+        set step 0
+        foreach corner [concat $widest [lsearch -all -inline -not -exact $::corners $widest]] {
+            set times [lmap iterm $pins {dict get $::arrival $corner $iterm}]
+            set min [tcl::mathfunc::min {*}$times]
+            set max [tcl::mathfunc::max {*}$times]
+            if {$corner eq $widest} {
+                if {$min > [dict get $late $corner]} {
+                    set step -1
+                } elseif {$max < [dict get $early $corner]} {
+                    set step 1
+                } else {
+                    break
+                }
+            } elseif {($step < 0 && $min < [dict get $early $corner]) || ($step > 0 && $max > [dict get $late $corner])} {
+                set step 0
+                break
+            }
         }
+        if {$step == 0} continue
         set master [twin $inst $step]
         if {$master ne ""} {
             dict set wanted $inst [list $step $master]
         }
     }
-    # Keep only those with no wanted buffer above them in the same direction
+    return [highest $wanted]
+}
+
+# The highest buffers above a clock pin at either end of the widest spread, within the share end of that spread,
+# whose clock pins all lie in the same half of the spread at every corner, with a twin in the needed direction
+proc choose_ends {figures end} {
+    set widest [dict get $figures widest]
+    set reach [expr {[dict get $figures $widest skew] * $end}]
+    set wanted [dict create]
+    dict for {inst pins} $::below {
+        set times [lmap iterm $pins {dict get $::arrival $widest $iterm}]
+        if {[tcl::mathfunc::max {*}$times] > [dict get $figures $widest high] - $reach} {
+            set step -1
+        } elseif {[tcl::mathfunc::min {*}$times] < [dict get $figures $widest low] + $reach} {
+            set step 1
+        } else {
+            continue
+        }
+        foreach corner $::corners {
+            set times [lmap iterm $pins {dict get $::arrival $corner $iterm}]
+            set mid [dict get $figures $corner mid]
+            if {($step < 0 && [tcl::mathfunc::min {*}$times] <= $mid) || ($step > 0 && [tcl::mathfunc::max {*}$times] >= $mid)} {
+                set step 0
+                break
+            }
+        }
+        if {$step == 0} continue
+        set master [twin $inst $step]
+        if {$master ne ""} {
+            dict set wanted $inst [list $step $master]
+        }
+    }
+    return [highest $wanted]
+}
+
+# Of the wanted buffers, those with no wanted buffer above them in the same direction, sorted by name
+proc highest {wanted} {
     set chosen {}
     dict for {inst entry} $wanted {
         set up [dict get $::parent $inst]
@@ -179,12 +282,26 @@ set first $figures
 puts "clock_vt: before, [describe $figures]"
 puts $handle "before: [describe $figures]"
 set kept_swaps 0
+# Rounds by the band first; when it finds no buffer, rounds at the ends of the spread, whose share halves when a
+# round is taken back
+set end 0.25
+set mode band
 for {set round 1} {$round <= $rounds} {incr round} {
-    set chosen [choose $figures $band]
-    if {[llength $chosen] == 0} {
-        puts "clock_vt: round $round, band [format %.3f $band], no buffer to swap"
-        puts $handle "round $round: band [format %.3f $band], no buffer to swap"
-        break
+    if {$mode eq "band"} {
+        set chosen [choose $figures $band]
+        if {[llength $chosen] == 0} {
+            puts "clock_vt: round $round, band [format %.3f $band], no buffer to swap"
+            puts $handle "round $round: band [format %.3f $band], no buffer to swap"
+            set mode ends
+        }
+    }
+    if {$mode eq "ends"} {
+        set chosen [choose_ends $figures $end]
+        if {[llength $chosen] == 0} {
+            puts "clock_vt: round $round, ends [format %.3f $end], no buffer to swap"
+            puts $handle "round $round: ends [format %.3f $end], no buffer to swap"
+            break
+        }
     }
     set undo {}
     set faster 0
@@ -195,20 +312,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
         incr faster [expr {$step < 0}]
     }
     set next [measure]
-    set line [format "round %d: band %.3f, %d buffers faster, %d slower, %s" $round $band $faster \
-        [expr {[llength $chosen] - $faster}] [describe $next]]
+    set line [format "round %d: %s %.3f, %d buffers faster, %d slower, %s" $round $mode \
+        [expr {$mode eq "band" ? $band : $end}] $faster [expr {[llength $chosen] - $faster}] [describe $next]]
     if {[dict get $next skew] >= [dict get $figures skew]} {
         foreach entry $undo {
             lassign $entry inst master
             $inst swapMaster $master
         }
-        set band [expr {(1.0 + $band) / 2.0}]
+        if {$mode eq "band"} {
+            set band [expr {(1.0 + $band) / 2.0}]
+        } else {
+            set end [expr {$end / 2.0}]
+        }
         set next [measure]
         append line ", taken back: [describe $next]"
         # The swaps keep every wire, so taking them back must give the figures before the round again
-        require {abs([dict get $next skew] - [dict get $figures skew]) < 0.05
-            && abs([dict get $next distance] - [dict get $figures distance]) < 0.005} \
-            "round $round taken back does not give the figures before it again: $line"
+        foreach corner $::corners {
+            foreach key {low high} {
+                require {abs([dict get $next $corner $key] - [dict get $figures $corner $key]) < 0.05} \
+                    "round $round taken back does not give the figures before it again: $line"
+            }
+        }
     } else {
         incr kept_swaps [llength $chosen]
         foreach entry $chosen {
@@ -223,5 +347,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 puts $handle "after: [describe $figures]"
 close $handle
 puts "clock_vt: after, [describe $figures], $kept_swaps swaps kept ([elapsed])"
-puts [format "clock_vt: skew %.1f -> %.1f ps at SS" [dict get $first skew] [dict get $figures skew]]
+foreach corner $::corners {
+    puts [format "clock_vt: %s skew %.1f -> %.1f ps" $corner [dict get $first $corner skew] [dict get $figures $corner skew]]
+}
 write_stage

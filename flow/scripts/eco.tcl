@@ -11,7 +11,7 @@ proc elapsed {} {
     return "[expr {[clock seconds] - $::start}] s"
 }
 
-read_stage route
+read_stage $::env(ECO_FROM)
 source $::env(RC_TCL)
 set_dont_use $::env(REPAIR_DONT_USE)
 
