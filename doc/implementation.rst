@@ -32,8 +32,10 @@ Running the flow
      - Clock leaves balanced and port registers moved onto leaves near their mean arrival, on globally routed clock nets
    * - ``make groute``, ``make route``
      - Global route with slew, capacitance, setup and hold repair, then detailed route and fill
+   * - ``make clock-vt``
+     - Clock balance by threshold-voltage swaps of tree buffers on the routed database, in ``build/flow/clockvt/``
    * - ``make eco``
-     - Threshold-voltage swaps on the routed database, then the routing ECO for the drivers over the slew limit, the router's violations and the hold misses at FF, in ``build/flow/eco/``
+     - Threshold-voltage swaps on the clock-balanced database, then the routing ECO for the drivers over the slew limit, the router's violations and the hold misses at FF, in ``build/flow/eco/``
    * - ``make finish``
      - Final database, DEF, netlist, parasitics, GDS and picture in ``build/flow/final/``
    * - ``make views``
@@ -556,8 +558,29 @@ error of the global-route arrivals after routing is grouped, with the memory lea
 to 20 ps earlier than the mean shift and the north-east ``comb_clk`` and ``clk_regs``
 leaves 15 to 17 ps later (route-16). Clock nets routed in detail alone, before the
 signal nets, were tried as a better estimate and were worse (10.0 against 8.0 ps of
-spread, probe-17), so the specification's 30 ps stays open; a balance on the routed
-database, as an ECO stage, is the next step.
+spread, probe-17). The routed skew is therefore balanced again on the routed database.
+
+``make clock-vt`` (``flow/scripts/clock_vt.tcl``) is the stage between detailed
+routing and the ECO. It extracts the routed database in a session of its own, as the
+ECO did before it, and swaps tree buffers for their twins of another threshold
+voltage, which keep the outline and pins, so that no wire moves and the parasitics stay
+valid. Each round reads the latency of every ``clk`` pin at SS, FF and TT as the own
+clock check measures it. At the corner with the widest spread it steps one threshold
+voltage faster (R, L, SL) the highest buffers whose every clock pin lies later than the
+middle of that spread by half of its half (``CLOCK_VT_BAND``), and one slower those as
+much earlier, leaving out a buffer with a pin beyond the band on the other side at
+another corner. A round that does not narrow the widest of the three spreads is taken
+back and the band narrows by half toward the ends. When the band finds no buffer, the
+rounds take the highest buffers above a pin within a quarter of the widest spread from
+either end whose pins all lie in that end's half at every corner, the share halving
+when a round is taken back; 16 rounds at most (``CLOCK_VT_ROUNDS``). A round taken
+back must give the figures before it again, or the stage stops. Judged at SS alone,
+such swaps left 33.2 ps at FF on rebuild-19's routed database, since a step changes a
+buffer's delay by another share at FF. On that database the stage kept 510 swaps in 8
+rounds and took the spread from 51.8, 41.4 and 42.1 ps to 27.8, 29.1 and 21.6 ps at SS,
+FF and TT, with the flow's extraction and before the ECO (signoff-20). The insertion
+delay stays, since the swaps slow the early branches as much as they speed the late
+ones. The stage writes ``clock_vt.rpt``, each round and each swap kept.
 
 Hold and the channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -620,10 +643,12 @@ ECO and sign-off can judge it.
 ECO, finish and views
 ---------------------
 
-``make eco`` is the stage after detailed routing, and part of ``make signoff``. It
-extracts the routed database in a session of its own (``flow/scripts/extract.tcl``),
-because extraction drops the router's patches from the database in memory, or takes
-sign-off's parasitics from ``ECO_SPEF_DIR``. ``flow/scripts/eco.tcl`` then reads the
+``make eco`` is the stage after the clock balance on the routed database, and part of
+``make signoff``. It reads that stage's database and the parasitics it extracted
+(``flow/scripts/extract.tcl``, in a session of its own, because extraction drops the
+router's patches from the database in memory), or takes sign-off's parasitics from
+``ECO_SPEF_DIR``. With ``ECO_FROM=route`` it skips the clock balance and extracts the
+routed database itself. ``flow/scripts/eco.tcl`` then reads the
 routed database afresh. When nothing fails it passes the database on unchanged.
 It has two modes (``ECO_MODE``):
 

@@ -172,6 +172,49 @@ if {$::env(ECO_MODE) eq "vt"} {
             [sta::worst_slack -max -scene slow]]
     }
 
+    # Single swaps: the rounds keep or take back the swaps of a hold path together, so a setup path whose cells
+    # include one that costs too much hold keeps none of them. On clock-vt's database of signoff-20 the swap of the
+    # hold buffer at the chest_valid input took hold at FF below the floor, the input buffer after it was taken
+    # back with it, and u_ingest.chest_ready_reg/D stayed at -0.9 ps at SS. Each cell on a setup path still below
+    # the margin is now swapped alone, and kept when the setup slack at its output rises and the hold slack there
+    # stays at or above the hold margin (ECO_HOLD_MARGIN) at every corner, with the worst hold at FF not below the
+    # floor.
+    set tried [dict create]
+    set single 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set kept_here 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_SETUP_MARGIN)] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+                set name [get_full_name $pin]
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[dict exists $tried $name]} continue
+                dict set tried $name 1
+                if {[regexp {^(SDF|DFF|ICG|TIE|fakeram)} [[$inst getMaster] getName]]} continue
+                set twin [slvt_twin $inst]
+                if {$twin eq ""} continue
+                set setup_before [get_property [get_pins $name] slack_max]
+                set master [$inst getMaster]
+                $inst swapMaster $twin
+                set setup_after [get_property [get_pins $name] slack_max]
+                set hold_after [get_property [get_pins $name] slack_min]
+                if {$setup_after > $setup_before && $hold_after >= $::env(ECO_HOLD_MARGIN) && [fast_hold] >= $hold_floor} {
+                    incr single
+                    incr kept_here
+                    puts [format "eco: single swap %s, setup there %.1f to %.1f ps, hold there %.1f ps" \
+                        [$inst getName] $setup_before $setup_after $hold_after]
+                } else {
+                    $inst swapMaster $master
+                }
+            }
+        }
+        if {$kept_here == 0} break
+    }
+    puts [format "eco: %d single swaps kept, slow setup %.1f ps, fast hold %.1f ps" $single \
+        [sta::worst_slack -max -scene slow] [fast_hold]]
+
     # Slew
     proc slew_pins {} {
         sta::redirect_string_begin
