@@ -36,6 +36,8 @@ Running the flow
      - Clock balance by threshold-voltage swaps of tree buffers on the routed database, in ``build/flow/clockvt/``
    * - ``make eco``
      - Threshold-voltage swaps on the clock-balanced database, then the routing ECO for the drivers over the slew limit, the router's violations and the hold misses at FF, in ``build/flow/eco/``
+   * - ``make eco-hold``
+     - Threshold-voltage swaps to slower twins on the hold paths under the margin at SS or FF, in ``build/flow/ecohold/``
    * - ``make finish``
      - Final database, DEF, netlist, parasitics, GDS and picture in ``build/flow/final/``
    * - ``make views``
@@ -660,7 +662,16 @@ It has two modes (``ECO_MODE``):
   keeps no swap, is taken back whole and ends the swaps. Taking back the whole round at
   once left route-16's layout, whose hold at FF was -1.5 ps before the ECO, with no
   swap and setup at -81.6 ps; with the swaps on two hold paths taken back the first
-  round kept 1,187 swaps for +0.8 ps by the stage's estimate (eco-16b). The drivers of pins over the slew limit are then swapped, for up to three
+  round kept 1,187 swaps for +0.8 ps by the stage's estimate (eco-16b). Since the
+  rounds keep or take back the swaps of a hold path together, a setup path whose
+  cells include one that costs too much hold keeps none of them: on the clock-vt
+  stage's database of signoff-20 the swap of the hold buffer at the ``chest_valid``
+  input took the input buffer after it back with it and left
+  ``u_ingest.chest_ready_reg/D`` at -0.9 ps at SS. Each cell still on a setup path
+  below the margin is then swapped alone, up to three passes, and kept when the setup
+  slack at its output rises, the hold slack there stays at or above the 5 ps hold
+  margin (``ECO_HOLD_MARGIN``) at every corner and the worst hold at FF stays at or
+  above the floor. The drivers of pins over the slew limit are then swapped, for up to three
   rounds, and those still over it are listed for the routing ECO. The ECO sessions
   take the slew limit as 300 ps (``ECO_SLEW_TARGET``), 6% under the libraries' 320 ps,
   because detailed routing and extraction took nets that global route had repaired to
@@ -715,7 +726,19 @@ clean-13's routing ECO peaked at 47.5 GB of the machine's 48.3 GB; eco-14 ran th
 same ECO on clean-13's routed database with the route in its own session, at a peak of
 41.4 GB, and wrote the same database byte for byte (runs/eco-14.rst).
 
-The finish stage reads the ECO's database (``FINISH_FROM``, default ``eco``).
+``make eco-hold`` (``flow/scripts/eco_hold.tcl``) follows the ECO. The routing ECO
+buffers only the endpoints that miss hold at FF, and the clock balance on the routed
+database moves clock arrivals after the hold repair at global route: in signoff-20
+three scan-in pins of the combiner, fed straight from ``u_ingest`` flops with no cell
+between, missed hold at SS by up to 4.8 ps at the finish stage. The stage extracts the
+ECO's database in a session of its own and, for each endpoint under the 5 ps hold
+margin at SS or FF, steps the cells of its worst hold path one threshold voltage slower
+(SL, L, R), from the launch flop on and one at a time, keeping a swap when the hold
+slack at the endpoint rises, the setup slack at the cell's output stays at or above
+the 5 ps setup margin and the worst setup at SS stays at or above zero. No wire moves
+and nothing is routed again; the stage checks that every cell keeps its outline and
+every net its wires, and writes ``eco_hold.rpt``. The finish stage reads this stage's
+database (``FINISH_FROM``, default ``ecohold``).
 
 ``make finish`` writes the final database, DEF and netlist before extraction,
 extracts parasitics with the platform's rules, reports timing at both corners,

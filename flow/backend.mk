@@ -84,8 +84,8 @@ ECO_SLEW_TARGET := 300
 # vt: threshold-voltage swaps for setup only, with no new routing; full: every repair and an incremental route,
 # whose detailed route stopped twice on DRT-1231 in the clean rebuild of eco-7
 ECO_MODE        ?= vt
-# The finish stage reads the ECO's database
-FINISH_FROM     ?= eco
+# The finish stage reads the hold touch-up's database
+FINISH_FROM     ?= ecohold
 # The ECO reads the clock-vt stage's database; route skips that stage
 ECO_FROM        ?= clockvt
 # Clock balance on the routed database: the band that a buffer's clock pins must lie beyond, as a share of half
@@ -97,7 +97,7 @@ export BALANCE_ROUNDS BALANCE_TOLERANCE BALANCE_DELAY_BUFFER BALANCE_SIZES BALAN
 export GROUTE_SLEW_MARGIN HOLD_CELLS CTS_FANOUT CTS_MEMORY_FANOUT CTS_HEAD_FANOUT CTS_GROUP_SPAN CTS_HEAD_BUFFER CTS_TRUNK_BUFFER CTS_TRUNK_STEP CLOCK_TREE_LAYERS CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MEMORY_CLOCK_LATE LEAF_REACH PORT_CLOCK_OFF PORT_LEAF_ADD GROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT_LOW ROUTE_ADJUSTMENT_HIGH ROUTE_ITERATIONS FILL_CELLS RCX_RULES KLAYOUT_TECH CELL_GDS
 export TYPICAL_LIBS REPAIR_TYPICAL_LIBS SLVT_LIMIT CLOCK_SKEW_LIMIT PORT_SKEW_LIMIT CLOCK_SLEW_LIMIT ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_SETUP_ROOM ECO_SETUP_MARGIN ECO_SLEW_TARGET ECO_MODE FINISH_FROM ECO_FROM CLOCK_VT_BAND CLOCK_VT_ROUNDS
 
-.PHONY: cts balance groute route finish eco clock-vt views check-clocks check-clock-slew check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
+.PHONY: cts balance groute route finish eco clock-vt eco-hold views check-clocks check-clock-slew check-vt bumps scan-sim check-backend withdrawn-final reset-sim own-checks signoff fault-shell
 
 # Clock tree, hold and setup repair
 CTS_OUT := $(BUILD)/cts/$(DESIGN).odb
@@ -199,6 +199,21 @@ $(ECO_OUT): $(BUILD)/eco/inputs.md5
 	fi
 	@grep -h "^eco:" $(BUILD)/logs/7_eco.log; cat $(BUILD)/eco/before.rpt
 eco: $(ECO_OUT)
+
+# Hold touch-up on the ECO's routed database (flow/scripts/eco_hold.tcl): extraction in a session of its own, then
+# threshold-voltage swaps to slower twins on the paths under the hold margin at SS or FF
+ECO_HOLD_OUT := $(BUILD)/ecohold/$(DESIGN).odb
+$(BUILD)/ecohold/inputs.md5: $(ECO_OUT) FORCE
+	$(call stamp,ecohold,$(SCRIPTS)/eco_hold.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/common.tcl $(ECO_OUT) $(SDC_FUNC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+$(ECO_HOLD_OUT): $(BUILD)/ecohold/inputs.md5
+	rm -f $@ $(BUILD)/ecohold/eco.spef
+	STAGE_DIR=$(BUILD)/ecohold EXTRACT_FROM=eco $(OPENROAD) $(SCRIPTS)/extract.tcl > $(BUILD)/logs/7_eco_hold_extract.log 2>&1 \
+	    || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco_hold_extract.log | tail -20; exit 1; }
+	STAGE_DIR=$(BUILD)/ecohold $(OPENROAD) $(SCRIPTS)/eco_hold.tcl > $(BUILD)/logs/7_eco_hold.log 2>&1 \
+	    || { grep -v 'STA-1212\|ORD-2011' $(BUILD)/logs/7_eco_hold.log | tail -20; exit 1; }
+	test -s $@
+	@grep -h "^eco_hold:" $(BUILD)/logs/7_eco_hold.log
+eco-hold: $(ECO_HOLD_OUT)
 
 # Extraction, final reports, GDS and picture
 FINAL_OUT := $(BUILD)/final/$(DESIGN).odb

@@ -604,3 +604,4 @@ beside them.
 * `probe-17 <probe-17.rst>`_: clock nets routed in detail alone as the balance's estimate, against global route and the routed arrivals
 * `rebuild-18 <rebuild-18.rst>`_: the release 1.1 flow on a new machine, which repeats the layout up to the tree and not at global route
 * `rebuild-19 <rebuild-19.rst>`_: global route again on a new machine, unlike both earlier runs, and a clock balance by threshold-voltage swaps on the routed database
+* `signoff-20 <signoff-20.rst>`_: the clock balance on the routed database as a stage before the ECO, whose final database passes every own check, the clock check included, and misses hold at SS by 4.8 ps; sign-off not reached
