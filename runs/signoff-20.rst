@@ -59,5 +59,11 @@ Hold touch-up
 ``make eco-hold`` (flow/scripts/eco_hold.tcl) is the stage written for that miss:
 threshold-voltage swaps to slower twins on the paths under the 5 ps hold margin at SS
 or FF, with no routing. Its first run crashed in the timer (a path object read after a
-swap); the version that reads the paths by name first was started as the session
-ended, and its result, the finish stage after it and sign-off were not seen.
+swap). The version that reads the paths by name first (the committed one) ran in 295 s
+on the ECO's database with its own extraction and swapped 9 cells slower, leaving no
+endpoint short::
+
+  eco_hold: after: setup SS 6.5 ps, hold SS 5.2 ps, hold FF 5.1 ps, 9 cells swapped slower, 0 endpoints still short
+
+These are the stage's own figures. The finish stage, the own checks and sign-off were
+not run on its database.
